@@ -41,9 +41,14 @@ set route_args [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 10
 # Cap the router's passes for a trial route
 # A capped route keeps its markers for sign-off's routing and DRC checks to
 # find, so the stage then writes the database without failing on them.
+# FLOW_ROUTE_PASSES counts passes; the router's -droute_end_iter takes the
+# index of the last one, counted from 0.
 set route_passes [expr {[info exists ::env(FLOW_ROUTE_PASSES)] ? $::env(FLOW_ROUTE_PASSES) : ""}]
 if {$route_passes ne ""} {
-  lappend route_args -droute_end_iter $route_passes
+  if {![string is integer -strict $route_passes] || $route_passes < 1} {
+    error "route: FLOW_ROUTE_PASSES must be a whole number of passes, not '$route_passes'"
+  }
+  lappend route_args -droute_end_iter [expr {$route_passes - 1}]
   puts "route: trial route capped at $route_passes passes"
 }
 detailed_route {*}$route_args
