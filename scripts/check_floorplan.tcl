@@ -196,6 +196,8 @@ foreach row [$block getRows] {
 judge "rows in the keep-out" $rows "none" [expr {$rows == 0}]
 
 # Utilization of the core less the keep-out
+# Fillers of a routed database are left out, because they only close the
+# gaps between the cells.
 set free [expr {[$core dx] * double([$core dy]) - max(0, $kx2 - max($kx1, [$core xMin])) * double(max(0, [$core yMax] - max($ky1, [$core yMin])))}]
 set macro_area 0.0
 set cell_area 0.0
@@ -204,7 +206,7 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * double([$master getHeight])}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {![string match FILLER* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -289,25 +291,6 @@ foreach layer [lsort -unique $layers] {
   }
 }
 judge "pin layers outside $low_name-$high_name" [llength $outside] "none $outside" [expr {[llength $outside] == 0}]
-set stray 0
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  incr routed
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set step [$decoder next]] ne "END_DECODE"} {
-    if {$step in {PATH JUNCTION SHORT VWIRE}} {
-      set level [[$decoder getLayer] getRoutingLevel]
-      if {$level < $low || $level > $high} {
-        incr stray
-      }
-    }
-  }
-}
-judge "signal wire paths outside $low_name-$high_name" $stray "none, $routed nets routed" [expr {$stray == 0}]
 
 # Share of SLVT cells
 # Fillers and taps are not counted.

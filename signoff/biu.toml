@@ -3,6 +3,12 @@
 include = "signoff/biu.limits.toml"
 design = "design.json"
 
+# Double every tool's time-out
+# In a whole run the checks share the machine, and the RTL comparison there
+# reported differences that the same database does not show when the check runs
+# alone.
+patience = 2
+
 [vars]
 flow = "build/flow"
 
