@@ -103,8 +103,10 @@ First review
        the 20 worst ``clk`` paths all start at the ordering unit's ready
        vector, and no ready input is among them. Bench throughput goals
        (pass). Run 004 after global routing: worst setup slack +1.4 ps over
-       every path, the AXI ports included. Sign-off timing has not run on a
-       routed database yet (run 005 stopped in fill).
+       every path, the AXI ports included. Sign-off run 006 on the routed
+       database: 128 ``clk`` endpoints miss setup at SS, in the drain, the
+       merge unit and the intake from ``lsu_st_addr``, and no ``axi_*`` port
+       starts or ends a failing path. Listed as a miss under ``slack``.
    * - DR-11
      - medium
      - The first W beat driven from the lane register in the macro channel
@@ -113,16 +115,16 @@ First review
        moves to cycle 6.
      - Flow timing after global routing in run 002, where no ``axi_w*``
        path is among the 20 worst ``clk`` paths; bench figure
-       ``nre_first_w_cycles`` (6, pass). Sign-off timing has not run on a
-       routed database yet (run 005 stopped in fill).
+       ``nre_first_w_cycles`` (6, pass). Sign-off run 006 on the routed
+       database: no ``axi_w*`` port is on a failing path at any corner.
    * - DR-12
      - medium
      - The kit's Liberty gives a macro about 5 mW, so the IR check would run
        on 5.9 mW per macro instead of 0.9 mW.
      - Sign-off gets a timing-identical view without power tables.
-     - The sign-off power and IR checks of the first full run, which have
-       not run yet: run 005's detailed route stopped in fill. Listed in the
-       sign-off pending list.
+     - Sign-off run 006, ``power`` (pass, 34.55 mW at TT on the workload,
+       of which 16.23 mW are the 18 macros at 0.9 mW) and ``ir`` (pass,
+       1.94% on VDD and 1.52% on VSS, against 3%).
    * - DR-13
      - medium
      - Five stacked pairs with the platform's 10 um halo do not fit below the

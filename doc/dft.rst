@@ -216,6 +216,17 @@ Self-tests                          all three failures were caught
 The groups stood within 13.75 um of every cell before legalization, and the
 legalized centres moved that to 14.15 um.
 
+The four-state check fails on the synthesized netlist of the frozen RTL and
+on the final netlist of run 006, while it still passes on the RTL. The flop
+``u_drain.credits_q[3]`` keeps its unknown state through reset, because
+synthesis folded its synchronous reset into logic that computes D as not
+(Q and not Q). That is 1, the reset value, for either known state, but
+unknown in simulation. From 161 ns on, when the first line becomes ready,
+``axi_awvalid`` and then four more control outputs are unknown, and the DSB
+never completes. The netlist is correct for every known state. The miss
+stands in the pending list until synthesis keeps the synchronous reset gates
+out of the logic optimizer.
+
 Not yet covered
 ---------------
 

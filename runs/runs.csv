@@ -7,3 +7,4 @@ run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,
 002-route,aae2681,detailed route (stopped),-30.6,-557.8,8.1,0,5525,11067.0,83043
 004-route,d0c1c19,global route,1.4,0.0,15.0,0,,10287.9,74468
 005-route,a13be4a,detailed route (3 passes; fill failed),1.4,0.0,15.0,0,3560,10287.9,74468
+006-signoff,c80464f,sign-off (three-pass trial route),-42.1,-1653.5,8.1,0,3560,10287.9,74468

@@ -8,7 +8,7 @@ out as AXI4 bursts of one or two lines. Merge timeout and enables sit behind an
 AHB-Lite port on the asynchronous 250 MHz fabric clock. The block is flat and
 is built at full size on ASAP7 at 933 MHz.
 
-![globally routed layout](runs/004-route.png)
+![routed layout, run 006](runs/006-signoff.png)
 
 ## Status
 
@@ -31,17 +31,23 @@ against the figure measured so far, with the run that gave it.
 | Global route overflow | 0 | 0 | runs 002 and 004 |
 | Cells after global route | 100,000 at most | 74,468 | run 004 |
 | Spare share and farthest cell, placed | 3%, 15 um | 3.61%, 13.77 um | run 004 |
-| Detailed routing | no violation | not converged: 3,560 markers after three passes, database lost in fill | run 005, `runs/005-route.rst` |
-| Signed off | SIGNOFF PASS | not yet, no routed database | |
+| Detailed routing | no violation | not converged: 3,560 markers after a trial route of three passes (sign-off counts 3,118) | run 006, `runs/006-signoff.rst` |
+| Setup slack on the routed database, SS | 0 | -42.1 ps, 128 endpoints | run 006, sign-off `slack` |
+| Removal slack in shift mode | 0 | -45.7 ps at the reset synchronizer | run 006, sign-off `slack` |
+| Slew | 0.32 ns | 0.350 ns, 44 pins at SS | run 006, sign-off `electrical` |
+| DRC and LVS | no class beyond a stock block's | 90 DRC markers in six rules, 182 shorts | run 006, sign-off `drc` and `lvs` |
+| Power, TT workload | none given | 34.55 mW (macros 16.23 mW, an estimate) | run 006, sign-off `power` |
+| Static IR drop | 3% | 1.94% | run 006, sign-off `ir` |
+| Four-state check on the netlist | no unknown control output | fails from 161 ns (X pessimism in the reset of `u_drain.credits_q[3]`) | run 006, `make signoff` |
+| Signed off | SIGNOFF PASS | not yet | run 006 |
 
 The bench, coverage and mutant figures are from `signoff run signoff/biu.toml
 --only lock,design,bench,coverage,mutants` on commit bbebdf9 of the RTL and
 bench. Run 002 was made on the RTL of commit b67a75a, before the restructure
 of the intake and I1 paths, run 003 on that of commit 4799384, before the
-fix of the pair link, and runs 004 and 005 on the frozen RTL. No full sign-off run has been made
-yet, so the checks that need a routed database stand in `signoff/pending`. On run 004's globally
-routed database, the checks that need no wires (`gatesim`, `equiv`, `rtl`, `structure`,
-`crossings`, `size`, `placement`, `macros`, `grid`) pass, as does the scan shift simulation.
+fix of the pair link, and runs 004 to 006 on the frozen RTL. Run 006 is the first whole
+`signoff run` on a routed, filled GDS. Its misses stand in `signoff/pending` with their figures,
+and every other check passed.
 
 The RTL is frozen from commit bbebdf9 on, as the specification describes in
 section RTL freeze.
