@@ -45,9 +45,19 @@ proc report_corners {step} {
   }
 }
 
-# Extract the routed wires
+# Extract the wires and annotate both corners
+# On run 006's route, extraction alone read +142.6 ps of setup slack at SS
+# where the SPEF read back for each corner gives -42.1 ps, so the SPEF is
+# written and read back.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+extract_corners $flow_build/5_4_eco_routed.spef
 report_corners "routed"
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -108,7 +118,7 @@ global_connect
 check_supplies
 
 # Report the repaired block on its new wires
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_corners $flow_build/5_4_eco.spef
 report_corners "after the ECO"
 report_design_area
 write_db $flow_build/5_4_eco.odb

@@ -184,8 +184,21 @@ Less of M2 to M4 for global routing
 Not checked
 -----------
 
-The ECO stage has not run on this database, so the setup, slew and removal
-misses stand as the route left them. The DRC deck checked 51 of the die's
+The ECO stage has not run end to end on this database, so the setup, slew
+and removal misses stand as the route left them. A trial of its repair part
+on the routed database first read +142.6 ps of setup slack at SS from
+extraction alone, against the -42.1 ps of the final stage. The stage now
+writes the SPEF and reads it back for each corner, as the final stage does,
+and then reads -42.1 ps. Its repair then stopped on the incremental global
+route::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_drain.new_line_q\[19\]$_DFFE_PP_/QN' and net '_09680_' at grid
+   (31065, 128535): found route to 1 pins, expected 2
+
+So timing repair after detailed routing does not work yet. A larger setup
+margin in the repair after global routing would cover the 44 ps that the
+detailed wires cost here. The DRC deck checked 51 of the die's
 252 windows. The kit has no LVS deck, so sign-off traced the metal to the
 cells' pins and extracted no device. The register-file macro has no layout,
 so DRC and LVS take it as its LEF pins.
