@@ -196,9 +196,9 @@ route::
    'u_drain.new_line_q\[19\]$_DFFE_PP_/QN' and net '_09680_' at grid
    (31065, 128535): found route to 1 pins, expected 2
 
-So timing repair after detailed routing does not work yet. A larger setup
-margin in the repair after global routing would cover the 44 ps that the
-detailed wires cost here. The DRC deck checked 51 of the die's
+So timing repair after detailed routing does not work yet. The detailed
+wires cost 44 ps here, so a setup margin of about that size in the repair
+after global routing is the next thing to try. The DRC deck checked 51 of the die's
 252 windows. The kit has no LVS deck, so sign-off traced the metal to the
 cells' pins and extracted no device. The register-file macro has no layout,
 so DRC and LVS take it as its LEF pins.

@@ -85,7 +85,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow stages to placement, into `build/flow` |
 | `make cts`, `make global-route`, `make detail-route`, `make final` | the clock trees, routing and the final database, netlist, SPEF and GDS |
 | `make final ROUTE_PASSES=3 ROUTE_THREADS=12` | a trial route: the router stops after `ROUTE_PASSES` passes, and the stage keeps the markers for sign-off to judge |
-| `make eco` | timing repair on the extracted, routed database, beside the chain to `final` |
+| `make eco` | timing repair on the extracted, routed database, beside the chain to `final` (its repair stops with RSZ-0074 on run 006's route, see `runs/006-signoff.rst`) |
 | `make signoff` | the flow to GDS, the whole `signoff run`, then the scan shift simulation, the four-state check, the spare check and the floorplan check on the final database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make check-floorplan`, `make check-spares`, `make scan-shift` | the own checks on a database of your choice |
 | `tb/run.sh` | a local build and run of the testbench |
