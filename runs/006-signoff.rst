@@ -173,8 +173,9 @@ Padding and routability-driven placement
 Less of M2 to M4 for global routing
    Raising the layer adjustments of M2, M3 and M4 from 0.45, 0.25 and 0.25
    to 0.6, 0.45 and 0.35 moved wires up. M2 demand fell by 24% and M3 demand
-   by 20%, and M5 demand doubled. The router's first pass ended with 21,294
-   violations against 26,006. The global router had to drop the
+   by 20%, and M5 demand doubled. The router, on 8 threads, ended its first
+   pass with 21,294 violations against 26,006, and its second with 2,762
+   against 4,543. The global router had to drop the
    non-default rule on seven gated clock nets of the merge unit, and the
    detoured trees left a hold slack of -103.6 ps at FF after repair
    (u_merge.ent_size[83] to u_merge.ent_sid[99] on the scan input, with
