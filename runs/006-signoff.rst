@@ -160,7 +160,7 @@ Trials for the next route
 -------------------------
 
 Two trials ran beside this run, each in a build folder of its own, and were
-judged at global routing and in the router's first pass. Neither is in the
+judged at global routing and over the router's first passes. Neither is in the
 flow yet.
 
 Padding and routability-driven placement
@@ -174,8 +174,10 @@ Less of M2 to M4 for global routing
    Raising the layer adjustments of M2, M3 and M4 from 0.45, 0.25 and 0.25
    to 0.6, 0.45 and 0.35 moved wires up. M2 demand fell by 24% and M3 demand
    by 20%, and M5 demand doubled. The router, on 8 threads, ended its first
-   pass with 21,294 violations against 26,006, and its second with 2,762
-   against 4,543. The global router had to drop the
+   pass with 21,294 violations against 26,006, its second with 2,762
+   against 4,543 and its third with 1,875 against 3,560. M2 end-of-line
+   keep-outs fell from 1,032 to 522 and M3 spacing from 564 to 258. The
+   global router had to drop the
    non-default rule on seven gated clock nets of the merge unit, and the
    detoured trees left a hold slack of -103.6 ps at FF after repair
    (u_merge.ent_size[83] to u_merge.ent_sid[99] on the scan input, with
