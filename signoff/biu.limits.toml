@@ -80,3 +80,10 @@ max = 7
 [[goal]]
 figure = "bench_dsb_complete_cycles"
 max = 4
+
+# outline at RTL freeze: 50% starting utilization of the frozen netlist,
+# spare cells included, within one point
+[[goal]]
+figure = "die_area_um2"
+min = 23880
+max = 24860
