@@ -31,24 +31,15 @@ foreach inst [$block getInsts] {
 }
 set spare_area [expr {$floorplan_spare_share * ($cell_area + $scan_area)}]
 set needed [expr {($cell_area + $scan_area + $spare_area + $macro_area) / $floorplan_utilization}]
-puts [format "floorplan: cells %.1f um2, scan %.1f, spares %.1f, macros %.1f, core less keep-out %.1f" \
+puts [format "floorplan: cells %.1f um2, scan %.1f, spares %.1f, macros %.1f, core less keep-out wanted %.1f" \
   $cell_area $scan_area $spare_area $macro_area $needed]
 
-# Solve the outline
-# The keep-out is a square of a fifth of the die height in the die corner, so
-# it covers (H/5 - 0.6 m) of the core height for a core height H and margin m.
+# Take the fixed outline
 set margin $floorplan_core_margin
-set offset [expr {2.0 * $keepout_share * $margin - $margin}]
-set quad_a [expr {$floorplan_aspect - $keepout_share * $keepout_share}]
-set quad_b [expr {-2.0 * $keepout_share * $offset}]
-set quad_c [expr {-$offset * $offset - $needed}]
-set core_height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $quad_a * $quad_c)) / (2.0 * $quad_a)}]
-set row_height 0.27
+lassign $floorplan_die die_width die_height
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set site_width 0.054
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($floorplan_aspect * $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
   -site asap7sc7p5t
@@ -83,6 +74,12 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites [$site getWidth]
 }
 puts [format "floorplan: keep-out %.3f um square at (%.3f, %.3f)" $keepout {*}[lrange $keepout_box 0 1]]
+
+# Report the starting utilization
+set keepout_in_core [expr {($die_width - $margin - ($die_width - $keepout)) * ($die_height - $margin - ($die_height - $keepout))}]
+set free_core [expr {$core_width * $core_height - $keepout_in_core}]
+puts [format "floorplan: starting utilization %.1f%% over %.1f um2 of core less keep-out" \
+  [expr {100.0 * ($cell_area + $scan_area + $spare_area + $macro_area) / $free_core}] $free_core]
 
 # Find the line-store macros
 # Slice j and slice j+8 share lane j of axi_wdata, and the two mask macros give
@@ -182,11 +179,16 @@ proc bits {pattern} {
 }
 
 # Place the LSU pins on the west edge
-set lsu_pins {}
-foreach bus {lsu_st_valid lsu_st_ready lsu_st_addr* lsu_st_data* lsu_st_strb* lsu_st_attr* lsu_st_sid*
-             lsu_bar_valid lsu_bar_ready lsu_bar_kind* lsu_cpl_valid lsu_cpl_err} {
-  lappend lsu_pins {*}[bits $bus]
-}
+# The address, attributes and handshakes feed the 32-way line compare of the
+# I1 loop, so they take the middle of the edge, with the barrier and
+# completion pins beside them. The store data and strobes only pass through
+# the skid and I2 registers to the line store, so their halves take the two
+# ends of the edge.
+set data_bits [bits lsu_st_data*]
+set strobe_bits [bits lsu_st_strb*]
+set lsu_pins [concat [lrange $data_bits 0 63] [lrange $strobe_bits 0 7] lsu_cpl_valid lsu_cpl_err \
+  lsu_bar_valid lsu_bar_ready [bits lsu_bar_kind*] lsu_st_valid lsu_st_ready [bits lsu_st_attr*] \
+  [bits lsu_st_sid*] [bits lsu_st_addr*] [lrange $strobe_bits 8 15] [lrange $data_bits 64 127]]
 place_edge_pins $lsu_pins west $pin_layer_side $margin [expr {$die_height - $margin}]
 
 # Place the write data at its lanes on the east edge

@@ -3,6 +3,7 @@
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
 FLOW_GPL_TIMING ?= 1
+FLOW_PLACE_DENSITY ?=
 SLOTS ?=
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export FLOW_BUILD FLOW_THREADS SLOTS FLOW_RTL
@@ -22,7 +23,7 @@ flow-kit:
 
 # Synthesis
 synth: flow-kit
-	@$(FLOW_STAGE) synth "$(FLOW_BUILD)/kit.stamp flow/synth.tcl flow/settings.tcl design.json $(FLOW_RTL)" \
+	@$(FLOW_STAGE) synth "$(FLOW_BUILD)/kit.stamp flow/synth.tcl flow/sync_reset_map.v flow/settings.tcl design.json $(FLOW_RTL)" \
 	  "$(FLOW_BUILD)/synth.v" yosys -c flow/synth.tcl
 
 # Floorplan, pins, taps and power grid
@@ -38,7 +39,8 @@ scan: floorplan
 # Global placement
 global-place: scan
 	@$(FLOW_STAGE) global-place "$(FLOW_BUILD)/scan.stamp flow/global_place.tcl $(FLOW_TCL) $(FLOW_SDC)" \
-	  "$(FLOW_BUILD)/4_global_place.odb" env FLOW_GPL_TIMING=$(FLOW_GPL_TIMING) $(FLOW_OPENROAD) flow/global_place.tcl
+	  "$(FLOW_BUILD)/4_global_place.odb" env FLOW_GPL_TIMING=$(FLOW_GPL_TIMING) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) \
+	  $(FLOW_OPENROAD) flow/global_place.tcl
 
 # Repair, legalization and timing repair, on the database with spares and chains
 place: scan-stitch

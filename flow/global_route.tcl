@@ -24,7 +24,7 @@ foreach corner {slow fast} kit_corner {SS FF} {
 }
 
 # Load the design with its tree
-read_db $flow_build/5_1_cts.odb
+read_db $flow_build/5_1_shift.odb
 set ::clock_tree_built 1
 read_sdc_strict constraints/biu_func.sdc
 set_propagated_clock [all_clocks]
@@ -45,14 +45,18 @@ proc report_corners {step} {
 }
 
 # Set the routing capacity of each layer
-# M2 carries the cells' pin access, so it keeps more room free than the
-# layers above it.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.25
+# The global router's layer assignment fills the lowest layers first, and on
+# run 006 it left M2 and M3 at 54% and 48% of their tracks, where the cells'
+# pins and the supply via stacks crowd the detailed router, against 15% to 1%
+# on M5 to M7. The reductions on M2 and M3 push the longer connections up.
+# M4 keeps the reduction of the layers above, because the clock nets start
+# there, and with less room the global router drops their non-default rule.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.25
-set_global_routing_layer_adjustment M7 0.25
+set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M6 0.2
+set_global_routing_layer_adjustment M7 0.2
 
 # Route every net globally
 # Without -allow_congestion an overflow stops the stage, after the congestion
@@ -62,7 +66,9 @@ estimate_parasitics -global_routing
 report_corners "after global route"
 
 # Repair slew, capacitance and fanout on routed wires
-repair_design
+# The slew margin leaves room for the detailed wires, which put 44 pins of run
+# 006 over the limit after a repair without it.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -70,7 +76,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # Repair setup and hold on routed wires
 set hold_margin_ps 15
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 40 -verbose
+# The margin covers what the detailed wires cost against the global route:
+# run 006 read +1.4 ps here and -42.1 ps on its extracted wires.
+set setup_margin_ps 45
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_iterations 40 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
 detailed_placement

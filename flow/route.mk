@@ -6,7 +6,7 @@ ROUTE_TCL := flow/settings.tcl flow/checks.tcl
 # The stages draw their pictures without a display.
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: cts global-route detail-route eco final gds route-pictures
+.PHONY: cts shift-hold global-route detail-route eco final gds route-pictures
 
 # Clock tree and timing repair
 cts: $(ROUTE_AFTER)
@@ -15,11 +15,21 @@ cts: $(ROUTE_AFTER)
 	  env FLOW_IN=$(ROUTE_IN) $(FLOW_OPENROAD) flow/cts.tcl
 	@grep '^cts:' $(FLOW_BUILD)/logs/cts.log
 
+# Hold and removal repair in shift mode
+shift-hold: cts
+	@$(FLOW_STAGE) shift-hold "$(FLOW_BUILD)/cts.stamp flow/shift_hold.tcl $(ROUTE_TCL) constraints/biu_shift.sdc" \
+	  "$(FLOW_BUILD)/5_1_shift.odb" $(FLOW_OPENROAD) flow/shift_hold.tcl
+	@grep '^shift:' $(FLOW_BUILD)/logs/shift-hold.log
+
 # Global route, repair on routed wires and antennas
-global-route: cts
-	@$(FLOW_STAGE) global-route "$(FLOW_BUILD)/cts.stamp flow/global_route.tcl $(ROUTE_TCL) $(FLOW_SDC)" \
+global-route: shift-hold
+	@$(FLOW_STAGE) global-route "$(FLOW_BUILD)/shift-hold.stamp flow/global_route.tcl $(ROUTE_TCL) $(FLOW_SDC)" \
 	  "$(FLOW_BUILD)/5_2_global_route.odb" $(FLOW_OPENROAD) flow/global_route.tcl
 	@grep '^route:' $(FLOW_BUILD)/logs/global-route.log
+	@if grep -q 'GRT-0273' $(FLOW_BUILD)/logs/global-route.log; then \
+	  echo "route: the global router dropped the non-default rule of $$(grep -c GRT-0273 $(FLOW_BUILD)/logs/global-route.log) clock nets"; \
+	  rm -f $(FLOW_BUILD)/global-route.stamp; exit 1; \
+	fi
 
 # Detailed route on M2 to M7 and fill
 # ROUTE_PASSES caps the router for a trial route, which keeps its markers.

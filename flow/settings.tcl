@@ -18,6 +18,9 @@ set synth_dont_use {
 }
 
 # Floorplan
+# The outline is fixed since the RTL freeze: the frozen netlist at 50%
+# starting utilization over the core less the keep-out, spares included.
+set floorplan_die {177.660 137.160}
 set floorplan_utilization 0.50
 set floorplan_aspect 1.3
 set floorplan_spare_share 0.03
@@ -38,7 +41,12 @@ set tap_distance 25
 
 # Power grid
 set pdn_rail_width 0.018
-set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# Each M5 strap takes a via stack from the M2 rails of every row, and on run
+# 006 458 of the router's 564 M3 spacing markers stood against those stacks.
+# A pitch of 8.1 um takes a third of them away. The grid's own analysis put
+# the drop at 1.36% with 5.4 um and 1.54% with 8.1 um (10.8 um: 2.07%),
+# where sign-off read 1.94% for the first, against the limit of 3%.
+set pdn_m5 {width 0.12 spacing 0.072 pitch 8.1 offset 0.3}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # M6 and M8 both run east-west, so short M7 straps under the M9 straps carry
 # the current between them.
@@ -47,7 +55,14 @@ set pdn_m8 {width 1.6 spacing 0.4 pitch 21.6 offset 2.0}
 set pdn_m9 {width 1.6 spacing 0.4 pitch 21.6 offset 2.0}
 
 # Placement
-set place_density 0.62
+# Run 006 placed at 0.62 over 52% utilization, which packed the intake,
+# merge, ordering and drain logic into the north-west and left the
+# south-west nearly empty, and the router did not converge there. A density
+# near the utilization spreads that logic over the whole core. A trial route
+# may set another density.
+set place_density [expr {[info exists ::env(FLOW_PLACE_DENSITY)] && $::env(FLOW_PLACE_DENSITY) ne "" ?
+  $::env(FLOW_PLACE_DENSITY) : 0.56}]
+set utilization_limit 0.62
 # CI places without the timing-driven passes, which take most of the stage.
 set place_timing_driven [expr {[info exists ::env(FLOW_GPL_TIMING)] ? $::env(FLOW_GPL_TIMING) : 1}]
 set route_signal_layers {M2 M7}

@@ -13,16 +13,19 @@ mkdir -p "$build/logs"
 
 # Hash the inputs' names and contents, the command and its knobs
 # The openroad command line carries the thread count, which changes results.
+# Names are taken relative to the build folder, so that a build folder keeps
+# its stamps when it is moved.
 hash=$({
   for input in $inputs; do
     if [ ! -f "$input" ]; then
       echo "stage $name: input $input is missing" >&2
       exit 1
     fi
-    echo "$input"
+    echo "${input#"$build"/}"
     sha256sum < "$input"
   done
-  echo "$*"
+  command="$*"
+  echo "${command//"$build"/BUILD}"
   echo "slots=${SLOTS:-}"
 } | sha256sum | cut -c1-64)
 

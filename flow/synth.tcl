@@ -31,6 +31,17 @@ opt_clean -purge
 splitnets
 yosys rename -wire t:*DFF*
 
+# Gate each synchronous reset with a kit cell
+# ABC merges a generic reset gate into the next-state logic in forms that stay
+# unknown in four-state simulation through reset. A kit cell as the last gate
+# before D is opaque to ABC, so the reset value reaches the flop.
+techmap -map flow/sync_reset_map.v -D RESET_AND=AND2x2_ASAP7_75t_$synth_logic_vt \
+  -D RESET_OR=OR2x2_ASAP7_75t_$synth_logic_vt
+select -assert-none {t:$_SDFF_*} {t:$_SDFFE_*} {t:$_SDFFCE_*}
+set reset_gates [tee -q -s result.string select -count t:AND2x2_ASAP7_75t_$synth_logic_vt \
+  t:OR2x2_ASAP7_75t_$synth_logic_vt]
+puts "synth: [lindex $reset_gates 0] synchronous reset gates"
+
 # Map flops to plain cells with a scan twin
 set dont_use_args {}
 foreach pattern $synth_dont_use {

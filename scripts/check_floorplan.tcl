@@ -102,6 +102,9 @@ set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 set aspect [expr {$core_width / $core_height}]
 judge "core aspect" [format %.3f $aspect] "$floorplan_aspect +- 0.05" [expr {abs($aspect - $floorplan_aspect) <= 0.05}]
+set die_size [list [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+judge "die" [format "%.3f x %.3f um" {*}$die_size] "[join $floorplan_die { x }] um" \
+  [expr {abs([lindex $die_size 0] - [lindex $floorplan_die 0]) < 0.001 && abs([lindex $die_size 1] - [lindex $floorplan_die 1]) < 0.001}]
 
 # Keep-out blockage in the north-east corner
 set side [expr {$keepout_share * $die_height}]
@@ -214,13 +217,14 @@ set sized [odb::dbDoubleProperty_find $block floorplan_cell_area]
 if {$sized eq "NULL"} {
   judge "starting utilization" "unknown" "the floorplan records its cell area" 0
 } else {
+  # The outline was fixed at the freeze, so this is a figure to record.
   set start [expr {100.0 * ([$sized getValue] * $dbu * $dbu + $macro_area) / $free}]
-  set goal [expr {100.0 * $floorplan_utilization}]
-  judge "starting utilization" [format %.1f%% $start] "$goal% +- 1" [expr {abs($start - $goal) <= 1.0}]
+  puts [format "check_floorplan: starting utilization %.1f%% (%.0f%% when the outline was fixed)" \
+    $start [expr {100.0 * $floorplan_utilization}]]
 }
 set now [expr {100.0 * ($cell_area + $macro_area) / $free}]
-judge "utilization now" [format %.1f%% $now] "at most [expr {100.0 * $place_density}]%" \
-  [expr {$now <= 100.0 * $place_density}]
+judge "utilization now" [format %.1f%% $now] "at most [expr {100.0 * $utilization_limit}]%" \
+  [expr {$now <= 100.0 * $utilization_limit}]
 
 # Pin sides and layers
 set east_top [expr {[$die yMin] + $pin_east_ceiling * [$die dy]}]
