@@ -57,3 +57,4 @@ signoff: final
 -include flow/dft.mk
 -include flow/route.mk
 -include Makefile.model
+-include eco/eco.mk

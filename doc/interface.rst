@@ -110,10 +110,15 @@ lsu_bar_kind     in        2      0: DMB, 1: DMB LD, 2: DSB, 3: acts as DSB
 
 Stores and barriers enter one in-order intake queue. A barrier is ordered
 after every store accepted before it. A store and a barrier accepted at the
-same edge are ordered store first. Every barrier closes all open entries, so
-no store after it merges with a store before it. A DMB or a DSB also holds
-back the AW of every store after it until every store before it has received
-its B response. A DMB LD adds no such dependency.
+same edge are ordered store first. A DMB or a DSB closes all open entries, so
+no store after it merges with a store before it, and holds back the AW of
+every store after it until every store before it has received its B
+response. A DMB LD adds no such dependency.
+
+From revision A1 on, a DMB LD also closes no entry, so a store after it can
+still merge with a store before it. In A0 a DMB LD closes all open entries
+like the other barriers. In both revisions it takes one place in the intake
+queue and is accepted like any other barrier.
 
 After a DSB has been accepted, ``lsu_st_ready`` and ``lsu_bar_ready`` are low
 from the next edge until the edge after its completion beat.
@@ -211,6 +216,9 @@ rules, and a checker of the testbench must hold it to them:
 4. Device stores of one stream ID are issued on AW in program order.
 5. A burst holds stores of one stream ID and one memory type only.
 
+A DMB LD is not an ordering point on AXI. From A1 on, stores on both sides of
+it can leave in one burst, which these rules allow.
+
 Throughput
 ~~~~~~~~~~
 
@@ -265,7 +273,8 @@ Offset  Name            Reset Access       Description
                                            pair_en, [3] parity_inject
 0x004   TIMEOUT         64    RW           [9:0] merge timeout in ``clk`` cycles
 0x008   STATUS          0     W1C          [0] b_error, [1] parity_error, [2]
-                                           reserved (reads 0), [3] b_unexpected
+                                           gre_partial (A1, reads 0 in A0),
+                                           [3] b_unexpected
 0x010   LINES           0     RO, W clears Lines drained
 0x014   PARTIAL         0     RO, W clears Lines drained with a byte unwritten
 0x018   CLOSE_TIMEOUT   0     RO, W clears Lines closed by their timeout
@@ -294,6 +303,28 @@ The counters wrap at 2^32. If a counter is written in the same cycle as it
 counts, the write wins and the count of that cycle is lost. A STATUS bit that
 is set in the same cycle as software clears it stays set.
 
+``STATUS.gre_partial`` (A1) records that a merge timeout forced a partial
+line of Device-GRE memory out:
+
+============ ==================================================================
+Item         Value
+============ ==================================================================
+Address, bit 0x008, bit 2
+Reset value  0 after ``rst_n``. ``hresetn`` leaves it unchanged
+Set          In the main domain, when a drained line that is Device-GRE, was
+             closed by its timeout (cause 0) and has a byte unwritten is
+             counted, from the same registered fields as ``EVENT_COUNT``
+Not set      By a full line, by another memory type (a Normal line that
+             times out, for example) or by another close cause
+Cleared      By a write of one to bit 2. A write of zero leaves it. A set in
+             the same cycle as the clear wins
+Read         1 from the set until the clear, then 0. The value crosses to the
+             fabric domain in the read data of the register bridge, like
+             every other register
+============ ==================================================================
+
+In A0 the bit is reserved, reads 0 and ignores writes.
+
 ``combine_en`` low makes every store accepted afterwards take its own closed
 entry, and closes every open entry (cause disable) within two ``clk`` cycles
 of the write reaching the main domain. A store takes the enables that are in
@@ -320,7 +351,8 @@ Entries and the intake
 Case                                         Outcome
 ============================================ ==================================
 Store and barrier accepted at one edge       Store first; the barrier closes
-                                             the store's entry too
+                                             the store's entry too, except a
+                                             DMB LD from A1 on
 Store reaches an open entry of its line      Merges: its bytes overwrite the
 with the same type and stream ID             entry's bytes
 Store reaches an open entry of its line      That entry closes in the same

@@ -54,23 +54,36 @@ Size
 ----
 
 Synthesis (Yosys with ABC mapping for delay, SS libraries, flow target
-``synth`` at commit 4799384 of the RTL) gives these counts. Buffers are
+``synth`` on the frozen RTL of commit bbebdf9, with the synchronous reset
+gates described under Reset gates below) gives these counts. Buffers are
 those that synthesis inserts.
 
 =================== ============ ============
 Unit                Cells        Buffers
 =================== ============ ============
-``biu_order``       18,329       1,832
-``biu_drain``       15,309       1,735
-``biu_merge``       10,697       566
-``biu_lsu_in``      10,164       958
-``biu_axi_wr``      7,697        552
-``biu_line_store``  1,989        102
-``biu_regs``        1,961        137
-``biu_bresp``       1,222        28
-``biu_ahb``         220          7
-total               67,614       5,931
+``biu_order``       19,684       2,705
+``biu_drain``       17,676       1,865
+``biu_merge``       10,782       575
+``biu_lsu_in``      10,204       974
+``biu_axi_wr``      6,855        504
+``biu_regs``        2,026        71
+``biu_line_store``  1,973        104
+``biu_bresp``       1,373        40
+``biu_ahb``         216          2
+other               26           14
+total               70,815       6,854
 =================== ============ ============
+
+Reset gates
+~~~~~~~~~~~
+
+Every register with a synchronous reset gets a kit AND2 (reset to 0) or OR2
+(reset to 1) as the last gate before its D input, ahead of logic mapping, so
+that the mapper cannot fold the reset into the next-state logic. Folded, the
+logic is right for every known state but can keep an unknown through reset
+in four-state simulation (the drain's credit counter computed D as not (Q and
+not Q)). The 4,265 gates cost 3,198 cells and 270 um2 against the netlist
+without them (67,617 cells).
 
 Before the timing restructure of the intake and I1 paths (commit 929093e)
 the totals were 65,380 cells with ``SLOTS`` = 8, 71,047 with 16 and 76,536
@@ -296,12 +309,28 @@ pair.
 Floorplan
 ---------
 
-The standard cells are estimated at 7,500 um2 (50,000 cells, spares
-included) and the macros take 1,838 um2. At 50% utilization over the core
-less the keep-out, a core of width 1.3 *H* and height *H* less the keep-out
-of (*H*/5)\ :sup:`2` gives 1.26 *H*\ :sup:`2` = 18,680 um2, so *H* is about
-122 um and the width about 158 um. The final size follows the first
-synthesis.
+The first estimate was 7,500 um2 of standard cells (50,000 cells, spares
+included) and 1,838 um2 of macros. The frozen netlist is larger (see Size),
+so the outline is derived from it:
+
+============================================ ==============
+Item                                         Area (um2)
+============================================ ==============
+Standard cells of the frozen netlist         8,846.2
+Scan flops in place of plain flops           801.6
+Spare cells, 3% of the above                 289.4
+Macros, 18 x ``fakeregfile_32x46``           1,838.6
+Total                                        11,775.8
+============================================ ==============
+
+The outline was fixed at the freeze from the netlist before the reset gates
+(11,498 um2 in all), at 50% utilization over the core less the keep-out. A
+core of width 1.3 *H* and height *H* less the keep-out of (*H*/5 less the
+core margin)\ :sup:`2` gives a core of 175.500 x 135.000 um in a die of
+177.660 x 137.160 um (24,367.8 um2), with a margin of 1.08 um round the
+core. The core less the keep-out holds 22,996.8 um2, so the frozen netlist
+with its reset gates starts at 51.2%. Timing repair, the clock trees and hold
+buffers add about 8 to 24% of cell area after placement.
 
 - West third: LSU pins, intake queue, entry tags and the I1 loop, completion
   register.
@@ -355,3 +384,49 @@ routing ran from the ready vector through the drain select to the merge
 unit's close flags (-30.6 ps). The drain change above works on the same
 select, and the next pass will show whether that path closes.
 
+
+A1 revision
+-----------
+
+A1 is a metal-only respin of the signed-off A0 database with two functional
+changes. It is made as a gate-level change on A0's routed database with spare
+cells only, at most 30 gates for each change, and the changed netlist must be
+proved equivalent to the A1 RTL. Each change is therefore placed where A0 has
+a register whose name survives synthesis, and the new logic is a few gates
+between existing registers or ports and one register's D input. The RTL of A1
+is the frozen A0 RTL with the patches of the engineering change, and the
+interface specification gives the A1 behaviour.
+
+=============================== ===============================================
+Change                          Where it is made
+=============================== ===============================================
+A DMB LD closes no open entry,  Intake queue: the barrier flag of a queued item
+so later stores still merge     is set only for a barrier that closes entries,
+                                so I1 takes a DMB LD as an empty item. The D
+                                inputs of the two queue slots' barrier flops
+                                change
+``STATUS.gre_partial``, set by  Register file, beside the event counter: one
+a partial Device-GRE line that  new flop set from the registered valid, memory
+its timeout forced out          type, close cause and partial fields of each
+                                drained line, and one term ORed into bit 2 of
+                                the read data register
+=============================== ===============================================
+
+The I1 close term is left as it is. Qualifying ``take_barrier`` with the
+barrier kind there would change 32 close terms and 32 cause selects inside
+the loop that ABC restructures, while the queue flag is two flops fed from
+the LSU ports. A DMB LD never set the barrier shadow or the DSB wait, so
+clearing its flag changes nothing else, and the item still takes its cycle in
+the queue, so ``lsu_bar_ready`` is unchanged.
+
+The sticky bit is set at the same edge as the counters count the line, and
+it reaches the fabric domain only through a register read over the existing
+bridge, so it needs no synchronizer of its own.
+
+You verify A1 with the A1 testbench, which is the A0 testbench with the same
+patches. The reference model takes the revision as a constructor argument,
+and the run ``revision`` holds the directed A1 cases. The A0 cases that used a
+DMB LD to close entries use a DMB in A1, or turn combining off and on where a
+DMB would hold later AWs behind held B responses. The Murphi message model
+has the revision as the constant ``Revision``, and ``make model`` checks both
+values.

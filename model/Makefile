@@ -17,7 +17,8 @@ PIPELINE := biu_pipeline.m
 .PHONY: all messages pipeline tools
 all: messages pipeline
 
-messages: messages_full messages_lines messages_conflict_close messages_issue_order messages_device_close
+messages: messages_full messages_lines messages_conflict_close messages_issue_order messages_device_close \
+  messages_a1_full messages_a1_lines messages_a1_barrier_close
 pipeline: pipeline_stores pipeline_barriers pipeline_lines pipeline_a1 pipeline_row_move pipeline_row_held pipeline_row_clear \
   pipeline_shadow pipeline_device_close
 
@@ -26,7 +27,8 @@ tools:
 	@command -v $(CC) > /dev/null || { echo "model: $(CC) not found"; exit 1; }
 	@mkdir -p $(BUILD)
 
-# Broken variants and the A1 change, each a sed script on the model
+# Broken variants and the A1 revision, each a sed script on the model
+a1_sed = s/^  Revision: 0;/  Revision: 1;/
 conflict_close_sed = /older holder of the line/,/end;/{/entries\[e\]\.state := Closed;/d}
 issue_order_sed = /entries\[n\]\.row\.entryOrder\[e\] := true;/d
 device_close_sed = /keep Device order within the ID/,/end;/{/entries\[e\]\.state := Closed;/d}
@@ -35,7 +37,7 @@ row_move_sed = /^          MoveColumn(row, movingEntry, movingSlot);/d
 row_held_sed = s/^          if Held(e) then/          if Live(e) then/
 row_clear_sed = /^          row\.slotDep\[released\] := false;/d
 shadow_sed = s/ | (allocated & e = target)//
-a1_sed = s/^  if acted & head\.barrier != NoBarrier then/  if acted \& head.barrier != NoBarrier \& head.barrier != DMBLD then/
+a1_barrier_close_sed = $(a1_sed);/close the open entries/,/end;/{/entries\[e\]\.state := Closed;/d}
 
 # Print the error and the rules fired in a counterexample
 trace_summary = awk '/error trace for the error/ {on = 1; next} \
@@ -82,6 +84,7 @@ define verify
 endef
 
 .PHONY: messages_full messages_lines messages_conflict_close messages_issue_order messages_device_close
+.PHONY: messages_a1_full messages_a1_lines messages_a1_barrier_close
 messages_full: tools
 	$(call verify,$@,$(MESSAGES),2,4,2,no_sed,pass)
 messages_lines: tools
@@ -92,6 +95,12 @@ messages_issue_order: tools
 	$(call verify,$@,$(MESSAGES),2,4,2,issue_order_sed,Device order)
 messages_device_close: tools
 	$(call verify,$@,$(MESSAGES),2,4,2,device_close_sed,Device order)
+messages_a1_full: tools
+	$(call verify,$@,$(MESSAGES),2,4,2,a1_sed,pass)
+messages_a1_lines: tools
+	$(call verify,$@,$(MESSAGES),3,4,1,a1_sed,pass)
+messages_a1_barrier_close: tools
+	$(call verify,$@,$(MESSAGES),2,4,2,a1_barrier_close_sed,one barrier epoch)
 
 .PHONY: pipeline_stores pipeline_barriers pipeline_lines pipeline_a1 pipeline_row_move pipeline_row_held pipeline_row_clear
 .PHONY: pipeline_shadow pipeline_device_close

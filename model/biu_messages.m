@@ -9,6 +9,9 @@ const
   StoreBudget: 5;
   BarrierBudget: 2;
 
+  -- 0 is A0, 1 is A1, where a DMB LD closes no entry
+  Revision: 0;
+
 type
   Entry: scalarset(EntryCount);
   Slot: scalarset(SlotCount);
@@ -31,6 +34,7 @@ type
     memoryType: MemoryType;
     id: StreamId;
     fence: BarrierCount;
+    epoch: BarrierCount;
     place: Place;
     entry: Entry;
     slot: Slot;
@@ -80,6 +84,7 @@ var
   issued: StoreCount;
   barriers: BarrierCount;
   fence: BarrierCount;
+  epoch: BarrierCount;
   youngest: array [Line] of StoreTag;
   lsuDsbWait: boolean;
 
@@ -104,6 +109,11 @@ var
   rested: boolean;
 
 -- helpers
+
+function ClosesEntries(kind: BarrierKind): boolean;
+begin
+  return Revision = 0 | kind != DMBLD;
+end;
 
 function Merges(memoryType: MemoryType): boolean;
 begin
@@ -218,6 +228,7 @@ begin
   issued := 0;
   barriers := 0;
   fence := 0;
+  epoch := 0;
   undefine youngest;
   lsuDsbWait := false;
 
@@ -257,6 +268,7 @@ ruleset line: Line; memoryType: MemoryType; id: StreamId do
     log[issued].memoryType := memoryType;
     log[issued].id := id;
     log[issued].fence := fence;
+    log[issued].epoch := epoch;
     log[issued].place := Queued;
     youngest[line] := issued;
 
@@ -280,6 +292,9 @@ ruleset kind: BarrierKind do
 
     if kind != DMBLD then
       fence := fence + 1;
+    end;
+    if ClosesEntries(kind) then
+      epoch := epoch + 1;
     end;
     if kind = DSB then
       lsuDsbWait := true;
@@ -401,9 +416,12 @@ begin
     error "second DSB while one is pending";
   end;
 
-  for e: Entry do
-    if entries[e].state = Open then
-      entries[e].state := Closed;
+  -- close the open entries
+  if ClosesEntries(kind) then
+    for e: Entry do
+      if entries[e].state = Open then
+        entries[e].state := Closed;
+      end;
     end;
   end;
 
@@ -652,6 +670,14 @@ invariant "a slot holds stores of its own line, type and ID only"
           & slots[log[k].slot].line = log[k].line
           & slots[log[k].slot].memoryType = log[k].memoryType
           & slots[log[k].slot].id = log[k].id))
+  end;
+
+invariant "an entry holds stores of one barrier epoch"
+  forall j: StoreTag do
+    forall k: StoreTag do
+      (j < issued & k < issued & log[j].place = InEntry & log[k].place = InEntry
+       & log[j].entry = log[k].entry) -> log[j].epoch = log[k].epoch
+    end
   end;
 
 invariant "an open or closed entry holds a store"

@@ -9,6 +9,9 @@ const
   StoreBudget: 4;
   BarrierBudget: 2;
 
+  -- 0 is A0, 1 is A1, where a DMB LD closes no entry
+  Revision: 0;
+
 type
   Entry: scalarset(EntryCount);
   Slot: scalarset(SlotCount);
@@ -581,7 +584,7 @@ begin
   end;
 
   -- close every open entry at a barrier
-  if acted & head.barrier != NoBarrier then
+  if acted & head.barrier != NoBarrier & (Revision = 0 | head.barrier != DMBLD) then
     for e: Entry do
       if entries[e].state = Open then
         entries[e].state := Closed;

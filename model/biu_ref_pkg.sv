@@ -39,6 +39,10 @@ package biu_ref_pkg;
   localparam bit [1:0] BAR_DSB    = 2'd2;
   localparam bit [1:0] BAR_DSB_ALT = 2'd3;
 
+  // revisions
+  localparam int REVISION_A0 = 0;
+  localparam int REVISION_A1 = 1;
+
   function automatic bit merging_type(bit [2:0] attr);
     return attr <= ATTR_GRE;
   endfunction
@@ -66,6 +70,11 @@ package biu_ref_pkg;
 
   function automatic bit orders_stores(bit [1:0] kind);
     return kind != BAR_DMB_LD;
+  endfunction
+
+  // From A1 on, a DMB LD leaves open entries open.
+  function automatic bit closes_entries(bit [1:0] kind, int revision);
+    return revision == REVISION_A0 || kind != BAR_DMB_LD;
   endfunction
 
   // Smallest naturally aligned block inside the chunk that holds every strobe.
@@ -173,6 +182,7 @@ package biu_ref_pkg;
 
   // Stores, barriers, bursts and completions in program order
   class biu_ref_model;
+    int revision;
     int errors;
     int error_limit = 30;
     bit [7:0] image[bit [43:0]];
@@ -193,12 +203,15 @@ package biu_ref_pkg;
     int device_count[16];
     int burst_count;
     int dsb_count;
+    int closing_barriers;
+    int gre_partial_lines;
 
     bit pair_enabled = 1;
     longint pair_change_edge;
     longint last_completion_latency;
 
-    function new();
+    function new(int revision = REVISION_A0);
+      this.revision = revision;
       reset_state();
     endfunction
 
@@ -228,6 +241,8 @@ package biu_ref_pkg;
       epoch_start = 0;
       burst_count = 0;
       dsb_count = 0;
+      closing_barriers = 0;
+      gre_partial_lines = 0;
       pair_enabled = 1;
       pair_change_edge = 0;
     endfunction
@@ -247,7 +262,7 @@ package biu_ref_pkg;
       s.strb = strb;
       s.attr = attr;
       s.sid = sid;
-      s.barriers_before = barriers.size();
+      s.barriers_before = closing_barriers;
       s.fence = fence;
       s.alone = alone || !merging_type(attr);
       s.parity_bad = parity_bad;
@@ -279,6 +294,8 @@ package biu_ref_pkg;
       b.stores_before = stores.size();
       b.epoch_start = epoch_start;
       barriers.push_back(b);
+      if (closes_entries(kind, revision))
+        closing_barriers++;
       if (orders_stores(kind))
         fence = stores.size();
       if (is_dsb(kind)) begin
@@ -438,6 +455,8 @@ package biu_ref_pkg;
             b.partial = 1;
           if (match_line(b, j, mask, bytes) == 0)
             continue;
+          if (mask != '1 && b.attr == ATTR_GRE)
+            gre_partial_lines++;
           if (j == 1 && count_before > 0 && b.attr != lower_attr)
             fail($sformatf("%s pairs lines of two memory types (ordering rule 5)", b.describe()));
         end
@@ -570,6 +589,15 @@ package biu_ref_pkg;
       return stores.size() - first_open;
     endfunction
 
+    // Device-GRE stores accepted but not yet seen on AW
+    function int gre_waiting();
+      int count = 0;
+      for (int i = first_open; i < stores.size(); i++)
+        if (stores[i].attr == ATTR_GRE && stores[i].burst < 0)
+          count++;
+      return count;
+    endfunction
+
     function int pending_dsbs();
       return dsb_pending.size();
     endfunction
@@ -610,13 +638,17 @@ package biu_ref_pkg;
 
   // Register file as software sees it
   class biu_reg_model;
+    int revision;
     bit [31:0] value[bit [11:0]];
+    int gre_partial_counted;
 
-    function new();
+    function new(int revision = REVISION_A0);
+      this.revision = revision;
       reset();
     endfunction
 
     function void reset();
+      gre_partial_counted = 0;
       value.delete();
       value[REG_CTRL] = 32'h7;
       value[REG_TIMEOUT] = 32'd64;
@@ -650,7 +682,7 @@ package biu_ref_pkg;
       case (addr)
         REG_CTRL: return 32'hF;
         REG_TIMEOUT: return 32'h3FF;
-        REG_STATUS: return 32'hB;
+        REG_STATUS: return (revision == REVISION_A0) ? 32'hB : 32'hF;
         REG_EVENT_MASK, REG_EVENT_MATCH: return 32'h7F;
         default: return 0;
       endcase
@@ -715,6 +747,26 @@ package biu_ref_pkg;
       endcase
       if ((fields & value[REG_EVENT_MASK][6:0]) == (value[REG_EVENT_MATCH][6:0] & value[REG_EVENT_MASK][6:0]))
         value[REG_EVENT_COUNT]++;
+      if (attr == ATTR_GRE && partial)
+        gre_partial_counted++;
+      if (revision != REVISION_A0 && attr == ATTR_GRE && cause == CAUSE_TIMEOUT && partial)
+        value[REG_STATUS][2] = 1'b1;
+    endfunction
+
+    // STATUS.gre_partial follows close causes that only count_line gives.
+    // While partial Device-GRE lines have left, or may still leave, without
+    // a cause from the case, a read decides the bit and the model takes it.
+    function bit [31:0] unsure_bits(bit [11:0] addr, int gre_partial_lines, int gre_waiting);
+      if (revision == REVISION_A0 || addr != REG_STATUS || value[REG_STATUS][2])
+        return 0;
+      return (gre_partial_lines > gre_partial_counted || gre_waiting > 0) ? 32'h4 : 0;
+    endfunction
+
+    function void take_read(bit [11:0] addr, bit [31:0] data, bit [31:0] unsure, int gre_partial_lines);
+      if (unsure == 0)
+        return;
+      value[addr] = (value[addr] & ~unsure) | (data & unsure);
+      gre_partial_counted = gre_partial_lines;
     endfunction
   endclass
 

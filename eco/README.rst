@@ -1,0 +1,119 @@
+A1 engineering change
+=====================
+
+A1 is a metal-only respin of A0 with two functional changes. Both are made in
+the RTL as patches on the frozen sources, and both are placed where the A0
+netlist has a register whose name survives synthesis, so that the gate-level
+change is a few spare gates in front of one or two flop D pins. The A1
+behaviour is specified in the specification, section A1 revision, and in the
+interface specification.
+
+You build the A1 sources with ``make a1-sources``, which copies ``rtl/``,
+``tb/``, ``model/`` and ``design.json`` into ``build/a1/src``, applies the
+patches below with ``patch`` and writes ``build/a1/design.json``. A hunk that
+does not apply exactly stops the target. ``make a1-bench`` then builds and
+runs the A1 testbench outside sign-off. The top Makefile picks the targets up
+with ``-include eco/eco.mk``.
+
+========================= ====================================================
+Patch                     Contents
+========================= ====================================================
+``a1_rtl.patch``          ``biu_lsu_in.sv`` (DMB LD) and ``biu_regs.sv``
+                          (``STATUS.gre_partial``)
+``a1_tb.patch``           revision switch, A1 cases (run ``revision``), and
+                          the A0 cases that used a DMB LD to close entries
+``a1_design.patch``       the run ``+test=revision``
+========================= ====================================================
+
+The reference model is not patched. ``biu_ref_model`` and ``biu_reg_model``
+take the revision (``REVISION_A0`` by default), and the A1 testbench sets it
+from ``+revision=A0`` or ``+revision=A1`` (default A1).
+
+DMB LD leaves entries open
+--------------------------
+
+In A0 the intake queue stores ``lsu_bar_valid`` as the item's barrier flag,
+and I1 closes every open entry when it takes an item with the flag set
+(``take_barrier`` inside the close term of every entry). The barrier kind only
+decides the shadow (``barrier_order``) and the DSB wait (``barrier_dsb``).
+Changing the close term would touch 32 ``close[e]`` terms and 32 cause
+selects deep in the I1 loop. A1 instead stores the flag only for a barrier
+that closes entries, so a DMB LD becomes an empty item that I1 takes and
+drops. The item still passes the queue, so ``lsu_bar_ready`` and the queue
+timing do not change. For a DMB LD the A0 shadow and DSB terms were already
+off, so nothing else reads the difference.
+
+The change sits between the ports and the two queue slots' barrier flops:
+
+==================== ==========================================================
+Item                 Value
+==================== ==========================================================
+Sources              ports ``lsu_bar_valid``, ``lsu_bar_kind[1:0]``
+Changed D pins       ``u_lsu_in.head_barrier`` (queue slot 0) and
+                     ``u_lsu_in.slot_q[0][440]`` (queue slot 1, which Yosys
+                     names in one vector with slot 0's bits 221 to 441)
+New term             ``bar_closes = lsu_bar_valid & (lsu_bar_kind[1] | ~lsu_bar_kind[0])``
+                     replaces ``lsu_bar_valid`` on the incoming leg of both
+                     D muxes
+Gates                3: INV on ``lsu_bar_kind[0]``, OAI21 giving
+                     ``~bar_closes``, INV
+Rewired pins         2: ``u_lsu_in._1039_/A1`` (slot 1) and
+                     ``u_lsu_in._1944_/A`` (slot 0); the other three loads
+                     of ``lsu_bar_valid`` (push and ready) keep the port
+==================== ==========================================================
+
+The gate and net names are those of the A0 synthesis (``build/flow/synth.v``)
+and are the same in the final netlist, where ``lsu_bar_valid`` reaches the
+five loads through the input buffer ``input459``. If a later synthesis shares
+a load gate between the D cone and the push logic, that gate must be
+duplicated, which adds one gate.
+
+Sticky partial Device-GRE status
+--------------------------------
+
+``STATUS`` bit 2 (``gre_partial``) is set when a partial Device-GRE line that
+its merge timeout closed is read for the AXI write. The event counter already
+registers valid, memory type, close cause and partial flag of every drained
+line in ``u_regs``, so the set term is built from those registers. A new
+register holds the bit, and the read path ORs it into bit 2 of the read data
+register for offset 0x008.
+
+==================== ==========================================================
+Item                 Value
+==================== ==========================================================
+Sources              ``u_regs.evt_valid_q``, ``u_regs.evt_partial_q``,
+                     ``u_regs.evt_cause_q[2:0]``, ``u_regs.evt_attr_q[2:0]``,
+                     ``u_regs.access_wdata_q[2]``, the status clear decode,
+                     ``u_regs.access_addr_q[9:0]``, the main reset
+New register         ``u_regs.status_gre_partial_q`` (one spare scan flop)
+Its D                ``rst & (set | (q & ~(clear & access_wdata_q[2])))``
+                     with ``set = evt_valid_q & evt_partial_q & (evt_cause_q == 0) & (evt_attr_q == 1)``
+                     and ``clear = pending_q & access_write_q & (access_addr_q == 2)``
+Changed D pin        ``u_regs.bridge_rdata[2]`` (``rdata_q[2]``):
+                     ``D_A1 = D_A0 | ((access_addr_q == 2) & status_gre_partial_q)``
+Gates, new flop      12: set term 8 (three NOR2, INV, two NAND2, NOR2, NAND2),
+                     hold term 3, reset gate 1 (AOI21 with the active-high
+                     reset)
+Gates, read path     4 (NOR2, NAND2, INV, NAND2) with the address decode of
+                     the status clear (``u_regs._60660_`` and
+                     ``u_regs._60699_``, each active low), 12 with a decode
+                     of its own from ``access_addr_q``
+Total                16 to 24 gates and one scan flop
+==================== ==========================================================
+
+In A0 the status clear already exists as a net, ``u_regs._61516_`` (the OR3
+that feeds the clear of the three A0 status bits, active low), and the hold
+term uses it. ``D_A0`` is zero whenever the address is 0x008, so an OR in
+front of the read data flop gives the A1 function without reaching into the
+read select. The read data flop is clocked only on a read access, which the
+OR does not change. The new flop must be stitched into a scan chain on
+``clk``.
+
+Checks
+------
+
+Both changes must be proved equivalent to the patched RTL
+(``signoff run signoff/biu_a1.toml``, checks ``equiv`` and ``rtl``) once the
+ECO netlist and database exist. ``[frozen]`` in that configuration compares
+the A1 database with A0's final database and keeps the base layers, the
+placement, the pins and the outline, with M1 unchanged.
