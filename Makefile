@@ -58,3 +58,4 @@ signoff: final
 -include flow/route.mk
 -include Makefile.model
 -include eco/eco.mk
+-include flow/a1.mk
