@@ -424,9 +424,14 @@ it reaches the fabric domain only through a register read over the existing
 bridge, so it needs no synchronizer of its own.
 
 You verify A1 with the A1 testbench, which is the A0 testbench with the same
-patches. The reference model takes the revision as a constructor argument,
-and the run ``revision`` holds the directed A1 cases. The A0 cases that used a
-DMB LD to close entries use a DMB in A1, or turn combining off and on where a
-DMB would hold later AWs behind held B responses. The Murphi message model
-has the revision as the constant ``Revision``, and ``make model`` checks both
-values.
+patches. The reference model and the register model are built as in A0, which
+leaves their revision field at A0, and the testbench then sets that field in
+both from ``+revision=A0`` or ``+revision=A1`` (A1 when the plusarg is
+absent). The run ``revision`` holds the directed A1 cases. They close partial
+Device-GRE lines by timeout, barrier, conflict, disable and pressure and check
+every bit of ``STATUS`` after each, and they move a timeout close one cycle at
+a time across a write of one to bit 2, so that the set and the clear meet in
+exactly one step. The A0 cases that used a DMB LD to close entries use a DMB
+in A1, or turn combining off and on where a DMB would hold later AWs behind
+held B responses. The Murphi message model has the revision as the constant
+``Revision``, and ``make model`` checks both values.

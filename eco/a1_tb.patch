@@ -215,6 +215,15 @@ diff -ruN a/tb/biu_tb_cases.svh b/tb/biu_tb_cases.svh
        store(base + 44'h100, 16'h00FF, ATTR_NGNRE, 4'd2);
        while (w_beat_count == beats && edges < 300) begin
          @(posedge clk);
+@@ -1531,7 +1537,7 @@
+     store_data(base + 44'h8000, {16{8'hFF}}, 16'hFFFF, ATTR_NORMAL, 4'd5);
+     store_data(base + 44'h8000, {16{8'h00}}, 16'h0FF0, ATTR_NORMAL, 4'd5);
+     store_data(base + 44'h8040, {16{8'hFF}}, 16'hFFFF, ATTR_NORMAL, 4'd5);
+-    barrier(BAR_DMB_LD);
++    close_entries();
+     store_data(base + 44'h8040, {16{8'h00}}, 16'hF00F, ATTR_NORMAL, 4'd5);
+     wait_quiet();
+     for (int i = 0; i < 16; i++) begin
 @@ -1549,12 +1555,12 @@
      for (int i = 0; i < 40; i++)
        for (int c = 0; c < 4; c++)
@@ -362,7 +371,7 @@ diff -ruN a/tb/biu_tb_positions.svh b/tb/biu_tb_positions.svh
 diff -ruN a/tb/biu_tb_revision.svh b/tb/biu_tb_revision.svh
 --- a/tb/biu_tb_revision.svh
 +++ b/tb/biu_tb_revision.svh
-@@ -0,0 +1,213 @@
+@@ -0,0 +1,441 @@
 +// A1 cases
 +
 +  function automatic bit revision_a1();
@@ -376,9 +385,96 @@ diff -ruN a/tb/biu_tb_revision.svh b/tb/biu_tb_revision.svh
 +    count_lines(ATTR_GRE, CAUSE_TIMEOUT, 1);
 +  endtask
 +
++  // Compare every STATUS bit. A partial Device-GRE line that left without a
++  // close cause from the case would make bit 2 unknown, so that fails here
++  // instead of being masked.
++  task automatic status_check(string context_text);
++    bit [31:0] data;
++    if (regs.unsure_bits(REG_STATUS, model.gre_partial_lines, model.gre_waiting()) != 0)
++      fail($sformatf("STATUS bit 2 unknown %s: %0d partial Device-GRE lines left, %0d with a close cause", context_text,
++                     model.gre_partial_lines, regs.gre_partial_counted));
++    reg_read(REG_STATUS, data);
++    if (data != regs.read(REG_STATUS))
++      fail($sformatf("STATUS reads %h, expected %h %s", data, regs.read(REG_STATUS), context_text));
++  endtask
++
++  // Write ones to STATUS. Every line that left before a clear of bit 2 on a
++  // quiet block has been counted, so none of their causes matters afterwards.
++  task automatic status_clear(bit [31:0] bits);
++    bit settled = model.quiet() && lsu_idle();
++    reg_write(REG_STATUS, bits);
++    if (bits[2] && settled)
++      regs.gre_partial_counted = model.gre_partial_lines;
++  endtask
++
++  // last two rising clk edges
++  realtime clk_rise = 0;
++  realtime clk_rise_before = 0;
++  always @(posedge clk) begin
++    clk_rise_before = clk_rise;
++    clk_rise = $realtime;
++  end
++
++  // hclk edges between the anchor and the start of the register write
++  localparam int WRITE_DELAY = 6;
++  real anchor_phase = -1.0;
++
++  // Wait for an hclk edge at the same phase to clk as the first anchor, so
++  // that every clk edge after it falls at the same distance each time. The
++  // first anchor is an edge where neither it nor the hclk edges of the write
++  // meet a clk edge.
++  task automatic wait_anchor();
++    for (int edges = 0; edges < 4000; edges++) begin
++      real period;
++      real phase;
++      bit clear_of_clk = 1;
++      @(posedge hclk);
++      period = clk_rise - clk_rise_before;
++      phase = $realtime - clk_rise;
++      for (int j = 0; j <= WRITE_DELAY + 4; j++) begin
++        real offset = phase + j * HCLK_PERIOD;
++        offset = offset - period * $floor(offset / period);
++        if (offset < 0.005 || period - offset < 0.005)
++          clear_of_clk = 0;
++      end
++      if (!clear_of_clk)
++        continue;
++      if (anchor_phase < 0)
++        anchor_phase = phase;
++      if (phase > anchor_phase - 0.0005 && phase < anchor_phase + 0.0005)
++        return;
++    end
++    fail($sformatf("no hclk edge at %0.4f ns after a clk edge within 4000 hclk cycles", anchor_phase));
++  endtask
++
++  // One partial Device-GRE line left to its timeout and one register write.
++  // The store is accepted offset clk edges after an anchor and the write
++  // starts WRITE_DELAY hclk edges after it, so one more offset counts the
++  // line exactly one clk edge later against the same write.
++  task automatic timeout_beside_write(bit [43:0] line, int offset, bit [11:0] addr, bit [31:0] data);
++    int seq = model.stores.size();
++    longint aim;
++    bit [31:0] rdata;
++    int resp;
++    wait_hclk(4);
++    wait_anchor();
++    aim = cycle + offset;
++    stimulus.push_store_at(line, 16'h0FF0, ATTR_GRE, 4'd6, aim);
++    wait_hclk(WRITE_DELAY);
++    ahb_transfer(1, addr, data, HSIZE_WORD, rdata, resp);
++    if (resp != AHB_OKAY)
++      fail($sformatf("write %s = %h beside a timeout: %s", regs.name(addr), data, stimulus.resp_name(resp)));
++    wait_quiet();
++    if (model.stores.size() != seq + 1 || model.stores[seq].accept_edge != aim)
++      fail($sformatf("offset %0d: store aimed at edge %0d accepted at edge %0d", offset, aim,
++                     (model.stores.size() > seq) ? model.stores[seq].accept_edge : -1));
++    count_lines(ATTR_GRE, CAUSE_TIMEOUT, 1);
++  endtask
++
 +  task automatic run_revision();
 +    bit [43:0] base = 44'h0_A000_0000;
 +    bit [2:0] kinds[2] = '{ATTR_NORMAL, ATTR_GRE};
++    bit [1:0] closers[3] = '{BAR_DMB, BAR_DSB, BAR_DSB_ALT};
 +    bit [31:0] data;
 +    int resp;
 +    int seq;
@@ -401,9 +497,33 @@ diff -ruN a/tb/biu_tb_revision.svh b/tb/biu_tb_revision.svh
 +      count_lines(kinds[k], CAUSE_TIMEOUT, 1);
 +    end
 +    check_counters("after stores around a DMB LD");
-+    reg_check(REG_STATUS, "after a partial Device-GRE line closed by its timeout");
-+    reg_write(REG_STATUS, 32'h4);
-+    reg_check(REG_STATUS, "after writing one to bit 2");
++    status_check("after a partial Device-GRE line closed by its timeout");
++    status_clear(32'h4);
++    status_check("after writing one to bit 2");
++    case_end();
++
++    // Kind 3 acts as a DSB, so it must close entries like kinds 0 and 2.
++    case_start("barriers that close entries");
++    reg_load_counters();
++    foreach (closers[k]) begin
++      int completions = cpl_count;
++      seq = model.stores.size();
++      store(base + 44'h1000 + 44'(128 * k), 16'h0F00, ATTR_GRE, 4'd1);
++      barrier(closers[k]);
++      store(base + 44'h1010 + 44'(128 * k), 16'h00F0, ATTR_GRE, 4'd1);
++      wait_quiet();
++      if (model.stores.size() < seq + 2)
++        fail($sformatf("store after a barrier of kind %0d never accepted", closers[k]));
++      else
++        expect_merged(seq, seq + 1, 0, $sformatf("Device-GRE stores to one line around a barrier of kind %0d", closers[k]));
++      if (is_dsb(closers[k]) && cpl_count == completions)
++        fail($sformatf("barrier of kind %0d never completed", closers[k]));
++      count_lines(ATTR_GRE, CAUSE_BARRIER, 1);
++      count_lines(ATTR_GRE, CAUSE_TIMEOUT, 1);
++    end
++    check_counters("after barriers of kinds 0, 2 and 3");
++    status_check("after partial Device-GRE lines closed by barriers");
++    status_clear(32'h4);
 +    case_end();
 +
 +    case_start("DMB LD beside Device stores and a DSB");
@@ -447,8 +567,10 @@ diff -ruN a/tb/biu_tb_revision.svh b/tb/biu_tb_revision.svh
 +    begin
 +      bit [43:0] line = base + 44'h4000;
 +      bit [3:0] sid = 4'd3;
-+      reg_write(REG_STATUS, 32'hF);
-+      reg_check(REG_STATUS, "after clearing every bit");
++      bit [31:0] pressure_before;
++      bit [31:0] pressure_after;
++      status_clear(32'hF);
++      status_check("after clearing every bit");
 +      reg_load_counters();
 +      reg_write(REG_EVENT_MASK, 32'h7F);
 +      reg_write(REG_EVENT_MATCH, {25'b0, 1'b1, 3'(CAUSE_TIMEOUT), ATTR_GRE});
@@ -459,30 +581,67 @@ diff -ruN a/tb/biu_tb_revision.svh b/tb/biu_tb_revision.svh
 +        store(line + 44'(16 * i), 16'hFFFF, ATTR_GRE, sid);
 +      wait_quiet();
 +      count_lines(ATTR_GRE, CAUSE_TIMEOUT, 0);
-+      reg_check(REG_STATUS, "after a full Device-GRE line closed by its timeout");
++      status_check("after a full Device-GRE line closed by its timeout");
 +
 +      store(line + 44'h100, 16'h00FF, ATTR_NORMAL, sid);
 +      wait_quiet();
 +      count_lines(ATTR_NORMAL, CAUSE_TIMEOUT, 1);
-+      reg_check(REG_STATUS, "after a partial Normal line closed by its timeout");
++      status_check("after a partial Normal line closed by its timeout");
 +
 +      store(line + 44'h200, 16'h00FF, ATTR_GRE, sid);
 +      barrier(BAR_DMB);
 +      wait_quiet();
 +      count_lines(ATTR_GRE, CAUSE_BARRIER, 1);
-+      reg_check(REG_STATUS, "after a partial Device-GRE line closed by a DMB");
++      status_check("after a partial Device-GRE line closed by a DMB");
 +
 +      store(line + 44'h300, 16'h00FF, ATTR_GRE, sid);
 +      store(line + 44'h380, 16'h000F, ATTR_NGNRE, sid);
 +      wait_quiet();
 +      count_lines(ATTR_GRE, CAUSE_CONFLICT, 1);
 +      count_lines(ATTR_NGNRE, CAUSE_SINGLE, 1);
-+      reg_check(REG_STATUS, "after a partial Device-GRE line closed by a Device store of its ID");
++      status_check("after a partial Device-GRE line closed by a Device store of its ID");
++
++      reg_write(REG_TIMEOUT, 1000);
++      store(line + 44'h500, 16'h00FF, ATTR_GRE, sid);
++      wait_accepted();
++      wait_clk(4);
++      set_ctrl(32'h5);
++      wait_quiet();
++      set_ctrl(32'h7);
++      count_lines(ATTR_GRE, CAUSE_DISABLE, 1);
++      status_check("after a partial Device-GRE line closed by gre_combine_en low");
 +      check_counters("after lines that leave STATUS.gre_partial clear");
++
++      // The Device-GRE line is the oldest of 29 open entries, so it is the
++      // first to close by pressure. EVENT_COUNT tells it from the Normal
++      // lines, whose split between pressure and the barrier is read back.
++      reg_write(REG_EVENT_MATCH, {25'b0, 1'b1, 3'(CAUSE_PRESSURE), ATTR_GRE});
++      reg_write(REG_EVENT_COUNT, 0);
++      reg_read(REG_CLOSE_PRESSURE, pressure_before);
++      store(line + 44'h600, 16'h00FF, ATTR_GRE, sid);
++      for (int i = 0; i < 28; i++)
++        store(line + 44'h10000 + 44'(128 * i), 16'h000F, ATTR_NORMAL, 4'd7);
++      wait_accepted();
++      wait_clk(20);
++      close_entries();
++      wait_quiet();
++      reg_read(REG_CLOSE_PRESSURE, pressure_after);
++      note($sformatf("29 open lines: %0d closed by pressure", pressure_after - pressure_before));
++      if (pressure_after == pressure_before)
++        fail("no pressure close with 29 open entries");
++      else begin
++        count_lines(ATTR_GRE, CAUSE_PRESSURE, 1);
++        count_lines(ATTR_NORMAL, CAUSE_PRESSURE, 1, pressure_after - pressure_before - 1);
++        count_lines(ATTR_NORMAL, CAUSE_BARRIER, 1, 28 - (pressure_after - pressure_before - 1));
++      end
++      status_check("after a partial Device-GRE line closed by pressure");
++      check_counters("after a partial Device-GRE line closed by pressure");
++      reg_write(REG_TIMEOUT, 16);
++      reg_write(REG_EVENT_MATCH, {25'b0, 1'b1, 3'(CAUSE_TIMEOUT), ATTR_GRE});
 +
 +      // the line that sets it
 +      gre_partial_timeout(line + 44'h400, sid);
-+      reg_check(REG_STATUS, "after a partial Device-GRE line closed by its timeout");
++      status_check("after a partial Device-GRE line closed by its timeout");
 +      check_counters("after a partial Device-GRE line closed by its timeout");
 +
 +      // hold it through later traffic and writes of zero
@@ -492,21 +651,99 @@ diff -ruN a/tb/biu_tb_revision.svh b/tb/biu_tb_revision.svh
 +      store(line + 44'h940, 16'h0003, ATTR_NGNRNE, sid);
 +      dsb_wait();
 +      wait_quiet();
-+      reg_check(REG_STATUS, "after later traffic");
-+      reg_write(REG_STATUS, 32'h0);
-+      reg_check(REG_STATUS, "after writing zero");
-+      reg_write(REG_STATUS, 32'hB);
-+      reg_check(REG_STATUS, "after writing one to the other bits");
++      status_check("after later traffic");
++      status_clear(32'h0);
++      status_check("after writing zero");
++      status_clear(32'hB);
++      status_check("after writing one to the other bits");
 +
 +      // clear it, then set it again
 +      reg_load_counters();
-+      reg_write(REG_STATUS, 32'h4);
-+      reg_check(REG_STATUS, "after writing one to bit 2");
++      status_clear(32'h4);
++      status_check("after writing one to bit 2");
 +      gre_partial_timeout(line + 44'hA00, sid);
-+      reg_check(REG_STATUS, "after a second partial Device-GRE line closed by its timeout");
++      status_check("after a second partial Device-GRE line closed by its timeout");
 +      check_counters("after a second partial Device-GRE line closed by its timeout");
-+      reg_write(REG_STATUS, 32'hF);
-+      reg_check(REG_STATUS, "after writing ones");
++      status_clear(32'hF);
++      status_check("after writing ones");
++      reg_write(REG_EVENT_MASK, 0);
++      reg_write(REG_EVENT_MATCH, 0);
++    end
++    case_end();
++
++    // A set of bit 2 in the cycle of its clear must win. The store is moved
++    // one clk edge at a time against a fixed write, first writing EVENT_COUNT
++    // (a write there beats the count) and then STATUS. EVENT_COUNT reads 1
++    // only where the clear came first, so bit 2 must read 1 exactly where
++    // EVENT_COUNT read 1 one offset later.
++    case_start("STATUS.gre_partial set in the cycle of its clear");
++    begin
++      bit [43:0] line = base + 44'h5000;
++      int first = 1;
++      int last;
++      bit counted[int];
++      int meetings = 0;
++      status_clear(32'hF);
++      reg_write(REG_EVENT_MASK, 32'h7F);
++      reg_write(REG_EVENT_MATCH, {25'b0, 1'b1, 3'(CAUSE_TIMEOUT), ATTR_GRE});
++
++      // find the first offset where the line counts after the write
++      for (int offset = 1; offset <= 61 && !counted.exists(offset - 4); offset += 4) begin
++        timeout_beside_write(line, offset, REG_EVENT_COUNT, 0);
++        reg_read(REG_EVENT_COUNT, data);
++        regs.set(REG_EVENT_COUNT, data);
++        if (data > 1)
++          fail($sformatf("offset %0d: EVENT_COUNT reads %0d after one matching line", offset, data));
++        else if (data == 1)
++          counted[offset] = 1;
++        else
++          first = offset + 1;
++      end
++      if (counted.num() == 0 || first == 1)
++        fail($sformatf("the coarse sweep found no offset on each side of the write (last offset before it %0d)", first - 1));
++      else begin
++        first = (first > 4) ? first - 3 : 1;
++        last = first + 9;
++        counted.delete();
++
++        // the EVENT_COUNT write at every offset
++        for (int offset = first; offset <= last + 1; offset++) begin
++          timeout_beside_write(line, offset, REG_EVENT_COUNT, 0);
++          reg_read(REG_EVENT_COUNT, data);
++          regs.set(REG_EVENT_COUNT, data);
++          counted[offset] = data[0];
++          if (offset > first && counted[offset - 1] && !counted[offset])
++            fail($sformatf("EVENT_COUNT counted the line at offset %0d but not at %0d", offset - 1, offset));
++        end
++        begin
++          string pattern = "";
++          foreach (counted[offset])
++            pattern = {pattern, counted[offset] ? "1" : "0"};
++          note($sformatf("EVENT_COUNT after a write beside offsets %0d to %0d: %s", first, last + 1, pattern));
++        end
++        if (counted[first] || !counted[last + 1])
++          fail($sformatf("the sweep from offset %0d to %0d does not reach the write on both sides", first, last + 1));
++        status_check("after the EVENT_COUNT sweep");
++
++        // the STATUS clear at the same offsets
++        for (int offset = first; offset <= last; offset++) begin
++          bit [31:0] expected = regs.read(REG_STATUS);
++          bit meet = !counted[offset] && counted[offset + 1];
++          meetings += meet;
++          timeout_beside_write(line, offset, REG_STATUS, 32'h4);
++          expected[2] = revision_a1() && counted[offset + 1];
++          reg_read(REG_STATUS, data);
++          if (data != expected)
++            fail($sformatf("offset %0d: STATUS reads %h, expected %h (%s)", offset, data, expected,
++                           meet ? "set and clear in one cycle" : either(counted[offset], "set after the clear", "set before the clear")));
++          regs.set(REG_STATUS, expected);
++        end
++        note($sformatf("offsets %0d to %0d, set and clear met at %0d of them", first, last, meetings));
++        if (meetings != 1)
++          fail($sformatf("set and clear met at %0d offsets, expected 1", meetings));
++      end
++      check_counters("after the sweep");
++      status_clear(32'hF);
 +      reg_write(REG_EVENT_MASK, 0);
 +      reg_write(REG_EVENT_MATCH, 0);
 +    end
@@ -518,7 +755,7 @@ diff -ruN a/tb/biu_tb_revision.svh b/tb/biu_tb_revision.svh
 +    for (int k = 0; k < 2; k++) begin
 +      bit [43:0] line = base + 44'h6000 + 44'(256 * k);
 +      gre_partial_timeout(line + 44'h80, 4'd4);
-+      reg_check(REG_STATUS, "before rst_n");
++      status_check("before rst_n");
 +      assert_main_reset();
 +      wait_clk(10 + k);
 +      store(line, 16'h000F, ATTR_NORMAL, 4'd4);
@@ -546,7 +783,7 @@ diff -ruN a/tb/biu_tb_revision.svh b/tb/biu_tb_revision.svh
 +      bit [43:0] line = base + 44'h7000 + 44'(256 * k);
 +      bit write = k;
 +      gre_partial_timeout(line + 44'h80, 4'd5);
-+      reg_check(REG_STATUS, "before hresetn");
++      status_check("before hresetn");
 +      seq = model.stores.size();
 +      @(posedge hclk);
 +      #(0.3 + 0.7 * k);
@@ -570,8 +807,8 @@ diff -ruN a/tb/biu_tb_revision.svh b/tb/biu_tb_revision.svh
 +        regs.write(REG_STATUS, 32'h4);
 +      wait_quiet();
 +      expect_merged(seq, seq + 1, revision_a1(), "stores to one line around a DMB LD while hresetn was low");
-+      reg_check(REG_STATUS, "after the first access after hresetn");
-+      reg_write(REG_STATUS, 32'hF);
++      status_check("after the first access after hresetn");
++      status_clear(32'hF);
 +    end
 +    reg_write(REG_TIMEOUT, 64);
 +    case_end();
