@@ -59,3 +59,4 @@ signoff: final
 -include Makefile.model
 -include eco/eco.mk
 -include flow/a1.mk
+-include flow/handoff.mk
