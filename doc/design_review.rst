@@ -171,3 +171,57 @@ Second review
      - The held address, data and write flag have no reset and load only
        while request and acknowledge are both low.
      - Bench run ``resets``, case "hresetn during a register write".
+
+Review of the A1 change
+-----------------------
+
+The A1 change was reviewed from the specification and the patches alone. The
+reviewer worked the cases through the patched RTL, ran the A1 testbench and
+five mutants of the patched RTL. No case broke the ordering rules or the
+register behaviour. The findings are gaps in the A1 testbench and one
+sentence of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-17
+     - low
+     - The case "DR-8 byte written 0xFF then 0x00" still puts a DMB LD
+       between its two stores to line 0x8040. In A1 the second store merges
+       into the open entry, so the overwrite through a later line is no
+       longer exercised, although every byte check still passes.
+     - The case closes the entries with a DMB instead.
+     - A1 bench run ``directed`` (pass).
+   * - DR-18
+     - low
+     - A mutant in which a write of one to STATUS bit 2 beats a set in the
+       same cycle passes every A1 run, because no case lands the write on
+       the edge where a partial Device-GRE timeout line is counted.
+     - A case sweeps the write across that edge, one ``clk`` edge at a time,
+       and expects bit 2 set where the two meet.
+     - A1 bench run ``revision`` (pass; the mutant fails at the meeting
+       offset).
+   * - DR-19
+     - low
+     - A mutant that compares the close cause on two bits, so that a
+       pressure close also sets bit 2, and one that takes the barrier flag
+       from kind bit 0 alone, pass the ``revision`` run. Bit 2 was compared
+       only in the directed A1 cases, and no A1 case used barrier kind 3.
+     - Partial Device-GRE lines closed by pressure and by
+       ``gre_combine_en`` low, each followed by an unmasked STATUS check, and
+       barriers of kinds 0, 2 and 3.
+     - A1 bench run ``revision`` (pass; both mutants fail it).
+   * - DR-20
+     - low
+     - The specification said that the reference model takes the revision
+       as a constructor argument, while the testbench sets its revision
+       field after construction.
+     - The A1 section of the specification describes the testbench as
+       built.
+     - Text only.
