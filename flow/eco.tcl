@@ -13,6 +13,19 @@ foreach vt {R L SL} {
 }
 read_lef $kit_dir/lef/$macro_master.lef
 
+# Extract a database in a session of its own
+# The stage runs this part as a child process. Extraction rewrites the wires
+# that it reads, and on a routed block the rewritten wires can short, so it
+# never runs in the session that routes and writes the block.
+if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
+  read_db $::env(FLOW_ECO_EXTRACT)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $::env(FLOW_ECO_SPEF)
+  puts "eco: extracted $::env(FLOW_ECO_EXTRACT) to $::env(FLOW_ECO_SPEF)"
+  exit
+}
+
 # Read the slow and fast corners
 suppress_message STA 1212
 define_corners slow fast
@@ -34,7 +47,14 @@ set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clo
 set_dont_use $synth_dont_use
 set block [ord::get_db_block]
 
-# Report slack at each corner
+# Time each step
+set step_start [clock seconds]
+proc step_done {step} {
+  puts "eco: $step took [expr {[clock seconds] - $::step_start}] s"
+  set ::step_start [clock seconds]
+}
+
+# Report slack, slew and load at each corner
 proc report_corners {step} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
@@ -43,88 +63,245 @@ proc report_corners {step} {
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
   }
+  with_output_to_variable slews { report_check_types -max_slew -violators -digits 3 }
+  with_output_to_variable loads { report_check_types -max_capacitance -violators -digits 3 }
+  set ::slew_pins [regexp -all -line {VIOLATED} $slews]
+  set ::load_pins [regexp -all -line {VIOLATED} $loads]
+  puts "eco: $step, $::slew_pins pins over their slew limit, $::load_pins over their load limit"
 }
 
 # Extract the wires and annotate both corners
-# On run 006's route, extraction alone read +142.6 ps of setup slack at SS
+# Extraction alone left +142.6 ps of setup slack at SS on run 006's route,
 # where the SPEF read back for each corner gives -42.1 ps, so the SPEF is
-# written and read back.
-define_process_corner -ext_model_index 0 X
-proc extract_corners {spef} {
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef $spef
+# always written and read back.
+proc extract_corners {database spef} {
+  exec env FLOW_ECO_EXTRACT=$database FLOW_ECO_SPEF=$spef \
+    openroad -exit -no_init -threads $::flow_threads [info script] >@ stdout 2>@ stderr
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
 }
-extract_corners $flow_build/5_4_eco_routed.spef
+extract_corners $flow_build/5_3_route.odb $flow_build/5_4_eco_routed.spef
 report_corners "routed"
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+step_done "extraction"
 
 # Pass a clean block through unchanged
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "eco: no timing violation, nothing to repair"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_pins == 0 && $load_pins == 0} {
+  puts "eco: no timing, slew or load violation, nothing to repair"
+  if {![design_is_routed -verbose]} {
+    error "eco: some nets are not routed"
+  }
   write_db $flow_build/5_4_eco.odb
   puts "eco: written $flow_build/5_4_eco.odb"
   exit
 }
 
-# Record every instance and where it stands
-# Nets whose pins change or move lose their wires, so that the router
-# connects them again, and the rest keep theirs.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Repair on the extracted wires
-# Fillers leave the rows first, so that resized and new cells find room.
+# Take the fillers out of the rows
+# Resized and new cells need their room, and the count of removed cells
+# then leaves them out.
 remove_fillers
+
+# Record every instance and net as routed
+# A threshold-voltage swap changes only the implant layers, so an instance
+# counts as changed when the metal and cut shapes of its master, its
+# location or its orientation change, and a net when its pins do.
+set master_shapes [dict create]
+proc master_shape {master} {
+  set name [$master getName]
+  if {![dict exists $::master_shapes $name]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getType] in {ROUTING CUT}} {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set ::master_shapes $name [lsort $shapes]
+  }
+  dict get $::master_shapes $name
+}
+proc instance_state {inst} {
+  list [master_shape [$inst getMaster]] [$inst getLocation] [$inst getOrient]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+set instances_before [dict create]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] [instance_state $inst]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+step_done "recording"
+
+# Load the global route of the routed nets
+# The global router skips nets that already have wires, so without the
+# guides stored in the database the resizer finds no route for them and
+# stops with RSZ-0074 (a tree that reaches only the loads in the driver's
+# own gcell). The layer adjustments are those of the global route stage.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.25
+set_global_routing_layer_adjustment M7 0.25
+if {![grt::have_routes]} {
+  error "eco: the routed database holds no global route guides"
+}
 global_route -start_incremental
+step_done "guide loading"
+
+# Repair slew and load on Steiner estimates
+# repair_design takes its trees from the placement, while the nets that it
+# leaves alone keep their extracted parasitics. The margin keeps the
+# repaired pins under the limit after the new wires are routed.
+set slew_margin_percent 10
+set cap_margin_percent 10
+est::set_parasitics_src placement
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
+step_done "slew and load repair"
+
+# Repair setup at SS and hold at FF
+# On a routed block repair_timing estimates the nets that it changes from
+# global routes. Rebuffering also builds a tree from the stored guides, and
+# those of a few nets miss a pin (net9878 on run 006's route, RSZ-0074), so
+# buffering stays off for setup and the repair sizes, swaps and clones.
+set setup_margin_ps 5
 set hold_margin_ps 5
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 40 -verbose
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_iterations 40 \
+  -skip_buffering -verbose
+step_done "setup repair"
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+step_done "hold repair"
+report_corners "repaired, on estimates for the changed nets"
+
+# Legalize only the new and changed cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $instances_before $name]} continue
+  if {[dict get $instances_before $name] eq [instance_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+step_done "legalization"
+
+# Count the changed cells
+set new_cells 0
+set changed_cells 0
+set swapped_cells 0
+set changed_instances [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $instances_before $name]} {
+    incr new_cells
+    dict set changed_instances $name 1
+  } elseif {[dict get $instances_before $name] ne [instance_state $inst]} {
+    incr changed_cells
+    dict set changed_instances $name 1
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr swapped_cells
+  }
+}
+set removed_cells [expr {[dict size $instances_before] + $new_cells - [llength [$block getInsts]]}]
+puts "eco: $new_cells cells added, $changed_cells resized or moved, $swapped_cells swapped in place, $removed_cells removed"
 
 # Tear up the wires of changed nets
 set torn 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set changed 1
-  if {[dict exists $before $name]} {
-    set changed [expr {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
-  }
-  if {!$changed} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr torn
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_instances [[$iterm getInst] getName]]} {
+      set changed 1
     }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr torn
   }
 }
 puts "eco: $torn nets torn up"
+step_done "tear-up"
 
-# Route the torn nets again
+# Route the changed nets globally
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets left for the detailed router"
+step_done "incremental global route"
+
+# Cap the router's passes for a trial
+# FLOW_ECO_ROUTE_PASSES counts passes, and -droute_end_iter takes the index
+# of the last one, counted from 0.
 set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
-filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-check_placement -verbose
-global_connect
-check_supplies
+set route_passes [expr {[info exists ::env(FLOW_ECO_ROUTE_PASSES)] ? $::env(FLOW_ECO_ROUTE_PASSES) : ""}]
+if {$route_passes ne ""} {
+  if {![string is integer -strict $route_passes] || $route_passes < 1} {
+    error "eco: FLOW_ECO_ROUTE_PASSES must be a whole number of passes, not '$route_passes'"
+  }
+  lappend route_args -droute_end_iter [expr {$route_passes - 1}]
+  puts "eco: trial route capped at $route_passes passes"
+}
 
-# Report the repaired block on its new wires
-extract_corners $flow_build/5_4_eco.spef
-report_corners "after the ECO"
-report_design_area
-write_db $flow_build/5_4_eco.odb
-puts "eco: written $flow_build/5_4_eco.odb"
+# Route the torn nets in detail
+# On a routed block the router can stop with DRT-1231 at a pin of a net
+# that the repair never touched. That net loses its wires too and the
+# router runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) } $route_log]
+  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which has no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: DRT-1231 at $pin, wires of [$net getName] torn up"
+  }
+}
+unset route_log
 
-# Require a clean, complete route
+# Count the router's markers in its report
 set markers 0
 set report [open $reports/eco_drc.rpt]
 while {[gets $report line] >= 0} {
@@ -133,10 +310,37 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
-if {$markers > 0} {
-  error "eco: $markers routing markers remain, see $reports/eco_drc.rpt"
-}
+puts "eco: $markers markers after detailed routing"
+step_done "detailed route"
+
+# Fill the rows again
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+check_placement -verbose
+global_connect
+check_supplies
+report_design_area
+step_done "fill"
+
+# Write the block, then report it on its new wires
+write_db $flow_build/5_4_eco.odb
+puts "eco: written $flow_build/5_4_eco.odb"
+extract_corners $flow_build/5_4_eco.odb $flow_build/5_4_eco.spef
+report_corners "after the ECO"
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+step_done "final extraction"
+
+# Require a clean, complete route
+# A capped trial keeps its markers for sign-off to find, as the detailed
+# route stage does, but every net must still be connected.
 if {![design_is_routed -verbose]} {
   error "eco: some nets are not routed"
 }
-puts "eco: every net routed, no marker"
+if {$markers == 0} {
+  puts "eco: every net routed, no marker"
+} elseif {$route_passes ne ""} {
+  puts "eco: trial route written with $markers markers, every net routed"
+} else {
+  error "eco: $markers routing markers remain, see $reports/eco_drc.rpt"
+}

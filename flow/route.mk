@@ -53,9 +53,11 @@ gds: final
 
 # Timing repair on the extracted, routed block
 # The stage is not yet part of the chain to the final database.
+# ECO_ROUTE_PASSES caps its router for a trial, as ROUTE_PASSES does.
+ECO_ROUTE_PASSES ?=
 eco: detail-route
 	@$(FLOW_STAGE) eco "$(FLOW_BUILD)/detail-route.stamp flow/eco.tcl $(ROUTE_TCL) $(FLOW_SDC)" \
-	  "$(FLOW_BUILD)/5_4_eco.odb" $(FLOW_OPENROAD) flow/eco.tcl
+	  "$(FLOW_BUILD)/5_4_eco.odb" env FLOW_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) $(FLOW_OPENROAD) flow/eco.tcl
 	@grep '^eco:' $(FLOW_BUILD)/logs/eco.log
 
 # Small copies of the layout and congestion pictures for a run record
