@@ -24,7 +24,7 @@ foreach corner {slow fast} kit_corner {SS FF} {
 }
 
 # Load the routed design
-read_db $flow_build/5_3_route.odb
+read_db $flow_build/5_4_eco.odb
 set ::clock_tree_built 1
 read_sdc_strict constraints/biu_func.sdc
 set_propagated_clock [all_clocks]

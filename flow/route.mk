@@ -42,23 +42,22 @@ detail-route: global-route
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl
 	@grep '^route:' $(FLOW_BUILD)/logs/detail-route.log
 
-# Final database, netlist, DEF, SPEF and GDS
-final: detail-route
-	@$(FLOW_STAGE) final "$(FLOW_BUILD)/detail-route.stamp flow/finish.tcl $(ROUTE_TCL) $(FLOW_SDC)" \
-	  "$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.gds" \
-	  $(FLOW_OPENROAD) flow/finish.tcl
-	@grep '^finish:' $(FLOW_BUILD)/logs/final.log
-
-gds: final
-
 # Timing repair on the extracted, routed block
-# The stage is not yet part of the chain to the final database.
 # ECO_ROUTE_PASSES caps its router for a trial, as ROUTE_PASSES does.
 ECO_ROUTE_PASSES ?=
 eco: detail-route
 	@$(FLOW_STAGE) eco "$(FLOW_BUILD)/detail-route.stamp flow/eco.tcl $(ROUTE_TCL) $(FLOW_SDC)" \
 	  "$(FLOW_BUILD)/5_4_eco.odb" env FLOW_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) $(FLOW_OPENROAD) flow/eco.tcl
 	@grep '^eco:' $(FLOW_BUILD)/logs/eco.log
+
+# Final database, netlist, DEF, SPEF and GDS
+final: eco
+	@$(FLOW_STAGE) final "$(FLOW_BUILD)/eco.stamp flow/finish.tcl $(ROUTE_TCL) $(FLOW_SDC)" \
+	  "$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.gds" \
+	  $(FLOW_OPENROAD) flow/finish.tcl
+	@grep '^finish:' $(FLOW_BUILD)/logs/final.log
+
+gds: final
 
 # Small copies of the layout and congestion pictures for a run record
 ROUTE_RECORD ?= runs/002-route
