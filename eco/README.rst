@@ -57,16 +57,20 @@ New term             ``bar_closes = lsu_bar_valid & (lsu_bar_kind[1] | ~lsu_bar_
                      D muxes
 Gates                3: INV on ``lsu_bar_kind[0]``, OAI21 giving
                      ``~bar_closes``, INV
-Rewired pins         2: ``u_lsu_in._1039_/A1`` (slot 1) and
-                     ``u_lsu_in._1944_/A`` (slot 0); the other three loads
-                     of ``lsu_bar_valid`` (push and ready) keep the port
+Rewired pins         every input pin on ``lsu_bar_valid`` (after its input
+                     buffer) whose fanout ends in the two barrier flops and
+                     nowhere else; the loads of the push and ready logic keep
+                     the port
 ==================== ==========================================================
 
-The gate and net names are those of the A0 synthesis (``build/flow/synth.v``)
-and are the same in the final netlist, where ``lsu_bar_valid`` reaches the
-five loads through the input buffer ``input459``. If a later synthesis shares
-a load gate between the D cone and the push logic, that gate must be
-duplicated, which adds one gate.
+The ECO stage finds these pins by structure, not by name. It walks the
+fanout of every load of ``lsu_bar_valid`` up to the next flops and moves the
+pins whose fanout is one or both barrier flops. A pin that reaches a barrier
+flop and any other flop or port stops the stage, because that gate is shared
+with the push logic and must be duplicated by hand, which adds one gate. The
+stage also stops if a barrier flop is not reached. On run 006 and on the
+re-synthesized A0 the two moved pins are an AO21 in front of slot 1 and a
+NAND2 in front of slot 0.
 
 Sticky partial Device-GRE status
 --------------------------------
@@ -83,31 +87,40 @@ Item                 Value
 ==================== ==========================================================
 Sources              ``u_regs.evt_valid_q``, ``u_regs.evt_partial_q``,
                      ``u_regs.evt_cause_q[2:0]``, ``u_regs.evt_attr_q[2:0]``,
-                     ``u_regs.access_wdata_q[2]``, the status clear decode,
-                     ``u_regs.access_addr_q[9:0]``, the main reset
+                     ``u_regs.access_wdata_q[2]``, ``u_regs.pending_q``,
+                     ``u_regs.access_write_q``, ``u_regs.access_addr_q[9:0]``,
+                     the main reset
 New register         ``u_regs.status_gre_partial_q`` (one spare scan flop)
 Its D                ``rst & (set | (q & ~(clear & access_wdata_q[2])))``
                      with ``set = evt_valid_q & evt_partial_q & (evt_cause_q == 0) & (evt_attr_q == 1)``
                      and ``clear = pending_q & access_write_q & (access_addr_q == 2)``
 Changed D pin        ``u_regs.bridge_rdata[2]`` (``rdata_q[2]``):
                      ``D_A1 = D_A0 | ((access_addr_q == 2) & status_gre_partial_q)``
-Gates, new flop      12: set term 8 (three NOR2, INV, two NAND2, NOR2, NAND2),
-                     hold term 3, reset gate 1 (AOI21 with the active-high
-                     reset)
-Gates, read path     4 (NOR2, NAND2, INV, NAND2) with the address decode of
-                     the status clear (``u_regs._60660_`` and
-                     ``u_regs._60699_``, each active low), 12 with a decode
-                     of its own from ``access_addr_q``
-Total                16 to 24 gates and one scan flop
+Gates, set term      6: three NOR2 and three NAND2, leaving ``set`` as the
+                     AND of two nets that the next-state gate takes
+Gates, address       9: six NAND2 and three NOR2, giving ``~(access_addr_q == 2)``
+Gates, hold          4: NOR2 for ``pending_q & access_write_q``, NOR2 with
+                     ``access_wdata_q[2]``, NAND2, INV on the new flop's QN
+Gates, next state    3: AO22 for ``set | hold``, NAND2 with the main reset, INV
+Gates, read path     2: INV on ``D_A0`` and OAI21 with the address decode
+Total                24 gates and one scan flop, against a limit of 30
 ==================== ==========================================================
 
-In A0 the status clear already exists as a net, ``u_regs._61516_`` (the OR3
-that feeds the clear of the three A0 status bits, active low), and the hold
-term uses it. ``D_A0`` is zero whenever the address is 0x008, so an OR in
-front of the read data flop gives the A1 function without reaching into the
-read select. The read data flop is clocked only on a read access, which the
-OR does not change. The new flop must be stitched into a scan chain on
-``clk``.
+Every term is built from register outputs, so the patch does not depend on
+the gate names that ABC chooses. Each flop of the kit mapping has only QN,
+so the stage reads every register inverted and stops on a flop that has a Q
+pin. The main reset is the one net that leaves ``u_main_reset``, taken at the
+buffer of its tree that is nearest to the event registers. The A0 status clear
+is not reused, because its decode is merged into different gates in every
+synthesis. ``D_A0`` is zero whenever the address is 0x008, so an OR in front
+of the read data flop gives the A1 function without reaching into the read
+select. The read data flop is clocked only on a read access, which the OR does
+not change. The new flop is a spare scan flop, already stitched into a chain
+on ``clk``.
+
+You can patch a placed database without routing it with ``make a1-patch
+A1_PATCH_DB=...``, which writes the patched netlist to ``a1_patch.v`` and
+shows that every patch point resolves.
 
 Checks
 ------

@@ -8,22 +8,43 @@ A1_THREADS ?= 4
 A1_ROUTE_PASSES ?=
 A1_OUTPUTS := $(addprefix $(A1_FLOW)/6_final.,odb v def spef gds)
 
-.PHONY: a1-eco a1-count-spares a1-count-spares-selftest a1-scan-shift layer-compare layer-compare-selftest
+.PHONY: a1-synth a1-patch a1-eco a1-count-spares a1-count-spares-selftest a1-scan-shift layer-compare layer-compare-selftest
+
+# Synthesis of the patched A1 sources
+# Sign-off's equiv compares the ECO netlist with this one, so it runs the
+# project's synthesis and kit stages unchanged in a build folder of its own.
+A1_SYNTH ?= build/a1/synth
+A1_DESIGN ?= build/a1/design.json
+a1-synth:
+	@test -f $(A1_DESIGN) || { echo "a1-synth: FAIL, no $(A1_DESIGN), run make a1-sources first"; exit 1; }
+	@$(MAKE) --no-print-directory synth FLOW_BUILD=$(A1_SYNTH) FLOW_THREADS=$(A1_THREADS) \
+	  FLOW_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(A1_DESIGN))"
+	@grep -q 'status_gre_partial_q' $(A1_SYNTH)/synth.v \
+	  || { echo "a1-synth: FAIL, $(A1_SYNTH)/synth.v has no status_gre_partial_q, so it is not the A1 RTL"; exit 1; }
+	@echo "a1-synth: $(A1_SYNTH)/synth.v holds the A1 RTL"
 
 # Spare gate patch, route of the changed nets, fill and final views
-# The copies beside the views are what sign-off and the scan check read:
-# the ECO netlist in the synthesized-netlist role, and A0's constraints,
-# chains and kit views, which the ECO leaves as they are.
+# The copies beside the views are A0's constraints, chains and kit views,
+# which the ECO leaves as they are and which sign-off and the scan check read.
 a1-eco:
 	@FLOW_BUILD=$(A1_FLOW) $(FLOW_STAGE) a1-eco "$(A1_A0_DB) flow/a1_eco.tcl flow/settings.tcl" "$(A1_OUTPUTS)" \
 	  env A1_IN=$(A1_A0_DB) A1_BUILD=$(A1_FLOW) A1_ROUTE_PASSES=$(A1_ROUTE_PASSES) FLOW_THREADS=$(A1_THREADS) \
 	  openroad -exit -no_init -threads $(A1_THREADS) flow/a1_eco.tcl
 	@grep '^a1_eco:' $(A1_FLOW)/logs/a1-eco.log
-	cp $(A1_FLOW)/6_final.v $(A1_FLOW)/eco.v
 	cp $(A1_A0_FLOW)6_final.sdc $(A1_FLOW)/6_final.sdc
 	cp $(A1_A0_FLOW)scan_chains_cts.txt $(A1_FLOW)/scan_chains_cts.txt
 	rm -rf $(A1_FLOW)/kit
 	cp -r $(A1_A0_FLOW)kit $(A1_FLOW)/kit
+
+# Patch alone on an unrouted database
+# The stage finds every patch point by structure and stops on a surprise, so
+# this shows on a placed database that a new A0 netlist still takes the patch.
+A1_PATCH_DB ?= $(A1_A0_DB)
+A1_PATCH_BUILD ?= $(A1_FLOW)/patch
+a1-patch:
+	@mkdir -p $(A1_PATCH_BUILD)
+	A1_IN=$(A1_PATCH_DB) A1_BUILD=$(A1_PATCH_BUILD) A1_PATCH_ONLY=1 FLOW_THREADS=$(A1_THREADS) \
+	  openroad -exit -no_init -threads $(A1_THREADS) flow/a1_eco.tcl
 
 # Spare use of each change, and no cell added, removed, moved or resized
 A1_COUNT_LIMIT ?= 30

@@ -22,6 +22,150 @@ set changed_nets [dict create]
 set used_spares [dict create]
 puts "a1_eco: read $a1_in"
 
+# Index the registers by their RTL names
+# Yosys names each flop after its register and adds a cell type after "$_",
+# and odb escapes the brackets, so the index key drops both.
+set registers [dict create]
+set main_reset_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set cut [string first {$_} $name]
+  if {$cut > 0} {
+    dict lappend registers [string map {\\ {}} [string range $name 0 [expr {$cut - 1}]]] $inst
+  } elseif {[string match u_main_reset.* $name]} {
+    lappend main_reset_cells $inst
+  }
+}
+puts "a1_eco: [dict size $registers] registers indexed"
+
+proc register {name} {
+  global registers
+  if {![dict exists $registers $name]} {
+    error "a1_eco: no flop for register $name"
+  }
+  set insts [dict get $registers $name]
+  if {[llength $insts] != 1} {
+    error "a1_eco: register $name has [llength $insts] flops"
+  }
+  return [lindex $insts 0]
+}
+
+# Return the net on a register's inverted output
+# Every flop of the kit's mapping has QN alone, and the gates below are
+# written for that polarity.
+proc register_n {name} {
+  set inst [register $name]
+  set iterm [$inst findITerm QN]
+  if {$iterm eq "NULL" || [$inst findITerm Q] ne "NULL"} {
+    error "a1_eco: register $name is a [[$inst getMaster] getName], not a flop with QN alone"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "a1_eco: register $name has no net on QN"
+  }
+  return $net
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+# Collect a net and every net that buffers repeat it on
+proc buffer_tree {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc port_tree {port} {
+  global block
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "a1_eco: no net on port $port"
+  }
+  buffer_tree [$bterm getNet]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc anchor_point {anchors} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $anchors {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $anchors]}] [expr {$sum_y / [llength $anchors]}]
+}
+
+# Pick the net of a tree with a load nearest to the anchors
+proc nearest_net {nets anchors} {
+  lassign [anchor_point $anchors] x0 y0
+  set best NULL
+  set best_distance 1e18
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lassign [centre [$iterm getInst]] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# List the flops, macros and ports that an input pin reaches
+# The walk stops at sequential cells. A cone larger than the limit is
+# reported as such, which no patch point has.
+proc fanout_ends {iterm {limit 3000}} {
+  set seen [dict create]
+  set ends [dict create]
+  set todo [list [$iterm getInst]]
+  while {[llength $todo] > 0} {
+    set inst [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {[dict exists $seen $inst]} continue
+    dict set seen $inst 1
+    if {[dict size $seen] > $limit} {
+      dict set ends "more than $limit cells" 1
+      break
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      dict set ends [$inst getName] 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach bterm [[$output getNet] getBTerms] {
+        dict set ends "port [$bterm getName]" 1
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend todo [$load getInst]
+        }
+      }
+    }
+  }
+  dict keys $ends
+}
+
 # Spare cell helpers
 # A spare is free while its output is open (D tied, for the flop) and every
 # input is on a tie net of its group.
@@ -45,27 +189,10 @@ proc spare_free {inst} {
   return 1
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Take the free spare of a kind nearest to the centre of some instances
 proc spare_take {change kind anchors} {
   global block used_spares spare_limit
-  set sum_x 0
-  set sum_y 0
-  foreach name $anchors {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "a1_eco: change $change, no instance $name in A0"
-    }
-    lassign [centre $inst] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x0 [expr {$sum_x / [llength $anchors]}]
-  set y0 [expr {$sum_y / [llength $anchors]}]
+  lassign [anchor_point $anchors] x0 y0
   set best NULL
   set best_distance 1e18
   foreach inst [$block getInsts] {
@@ -89,20 +216,6 @@ proc spare_take {change kind anchors} {
   puts [format "a1_eco: change %s takes %s (%s), %.2f um from its anchors" $change [$best getName] \
     [[$best getMaster] getName] [expr {$best_distance / 1000.0}]]
   return $best
-}
-
-# Find the net on a pin of A0
-proc pin_net {inst_name pin} {
-  global block
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "a1_eco: no instance $inst_name in A0"
-  }
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    error "a1_eco: $inst_name/$pin is not connected in A0"
-  }
-  return $net
 }
 
 # Move a pin to another net and mark both nets for routing
@@ -137,6 +250,18 @@ proc new_net {name} {
   odb::dbNet_create $block $name
 }
 
+# Wire a spare gate of a kind and return its new output net
+proc gate {change kind inputs output} {
+  global anchors
+  set inst [spare_take $change $kind $anchors($change)]
+  foreach {pin net} $inputs {
+    pin_move $inst $pin $net
+  }
+  set net [new_net $output]
+  pin_move $inst Y $net
+  return $net
+}
+
 proc change_done {change} {
   global used_spares spare_limit
   set names [dict keys [dict filter $used_spares value $change]]
@@ -144,125 +269,194 @@ proc change_done {change} {
 }
 
 # Change 1: a DMB LD is queued without its barrier flag
-# The two slot barrier flops load lsu_bar_valid through u_lsu_in._1944_ and
-# u_lsu_in._1039_. Those two loads move to lsu_bar_valid && kind != DMB_LD,
-# and the push and DSB loads stay on the port.
-set bar_valid [pin_net input459 Y]
-set bar_kind0 [pin_net input457 Y]
-set bar_kind1 [pin_net input458 Y]
-set anchors {input457 input458 input459 u_lsu_in._1039_ u_lsu_in._1944_}
-set kind0_inverter [spare_take 1 inv $anchors]
-set barrier_gate [spare_take 1 oai21 $anchors]
-set barrier_inverter [spare_take 1 inv $anchors]
+# lsu_bar_valid moves to bar_closes on exactly the input pins whose fanout
+# ends in the two slot barrier flops. A pin that also feeds the push or ready
+# logic would need a duplicated gate, so it stops the stage.
+set barrier_flops [list [register u_lsu_in.head_barrier] [register {u_lsu_in.slot_q[0][440]}]]
+set barrier_names [lmap inst $barrier_flops {$inst getName}]
+set bar_valid_tree [port_tree lsu_bar_valid]
+set barrier_pins {}
+set reached {}
+foreach net $bar_valid_tree {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [is_buffer [$iterm getInst]]} continue
+    set in_barrier {}
+    set others {}
+    foreach end [fanout_ends $iterm] {
+      if {$end in $barrier_names} {
+        lappend in_barrier $end
+      } else {
+        lappend others $end
+      }
+    }
+    if {[llength $in_barrier] == 0} continue
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[llength $others] > 0} {
+      error "a1_eco: $pin reaches a slot barrier flop and also [lindex $others 0]"
+    }
+    puts "a1_eco: change 1 moves $pin, which reaches [join $in_barrier { and }]"
+    lappend barrier_pins $iterm
+    lappend reached {*}$in_barrier
+  }
+}
+foreach name $barrier_names {
+  if {$name ni $reached} {
+    error "a1_eco: no load of lsu_bar_valid reaches $name"
+  }
+}
 
-set kind0_n [new_net a1_bar_kind0_n]
-set barrier_n [new_net a1_bar_queued_n]
-set barrier [new_net a1_bar_queued]
-pin_move $kind0_inverter A $bar_kind0
-pin_move $kind0_inverter Y $kind0_n
-pin_move $barrier_gate A1 $bar_kind1
-pin_move $barrier_gate A2 $kind0_n
-pin_move $barrier_gate B $bar_valid
-pin_move $barrier_gate Y $barrier_n
-pin_move $barrier_inverter A $barrier_n
-pin_move $barrier_inverter Y $barrier
-pin_move [$block findInst u_lsu_in._1039_] A1 $barrier
-pin_move [$block findInst u_lsu_in._1944_] A $barrier
+set anchors(1) [lmap iterm $barrier_pins {$iterm getInst}]
+set bar_valid [nearest_net $bar_valid_tree $anchors(1)]
+set bar_kind0 [nearest_net [port_tree {lsu_bar_kind[0]}] $anchors(1)]
+set bar_kind1 [nearest_net [port_tree {lsu_bar_kind[1]}] $anchors(1)]
+
+# bar_closes = lsu_bar_valid & (lsu_bar_kind[1] | ~lsu_bar_kind[0])
+set kind0_n [gate 1 inv [list A $bar_kind0] a1_bar_kind0_n]
+set closes_n [gate 1 oai21 [list A1 $bar_kind1 A2 $kind0_n B $bar_valid] a1_bar_closes_n]
+set closes [gate 1 inv [list A $closes_n] a1_bar_closes]
+foreach iterm $barrier_pins {
+  pin_move [$iterm getInst] [[$iterm getMTerm] getName] $closes
+}
 change_done 1
 
 # Change 2: sticky status bit 2 for partial Device-GRE lines out on timeout
-# Every flop of A0 has only QN, so the existing nets used here are inverted
-# register values. The new bit is stored true, so its QN is inverted once.
-# odb keeps the netlist's escaped brackets in instance names.
-set timeout_a [pin_net u_regs._1421_ Y]
-set timeout_b [pin_net u_regs._1428_ Y]
-set partial_n [pin_net {u_regs.evt_partial_q$_DFF_P_} QN]
-set attr0_n [pin_net {u_regs.evt_attr_q\[0\]$_DFF_P_} QN]
-set attr1_n [pin_net {u_regs.evt_attr_q\[1\]$_DFF_P_} QN]
-set attr2_n [pin_net {u_regs.evt_attr_q\[2\]$_DFF_P_} QN]
-set wdata2_n [pin_net {u_regs.access_wdata_q\[2\]$_DFF_P_} QN]
-set no_status_clear [pin_net u_regs._1463_ Y]
-set address_a [pin_net u_regs._623_ Y]
-set address_b [pin_net u_regs._581_ Y]
-set main_reset [pin_net u_regs._1472_ B]
-set read_data2 [pin_net {u_regs.bridge_rdata\[2\]$_SDFF_PN0_} D]
-set anchors [list {u_regs.status_b_error_q$_SDFF_PN0_} {u_regs.evt_attr_q\[0\]$_DFF_P_} \
-  {u_regs.bridge_rdata\[2\]$_SDFF_PN0_} u_regs._1421_ u_regs._1463_]
-set status_flop [spare_take 2 flop $anchors]
-set status_q [[$status_flop findITerm QN] getNet]
-if {$status_q eq "NULL"} {
+# Every term is built from register outputs, which are inverted (QN), so
+# names ending in _n below carry the complement of the register.
+set valid_n [register_n u_regs.evt_valid_q]
+set partial_n [register_n u_regs.evt_partial_q]
+foreach bit {0 1 2} {
+  set cause_n($bit) [register_n "u_regs.evt_cause_q\[$bit\]"]
+  set attr_n($bit) [register_n "u_regs.evt_attr_q\[$bit\]"]
+}
+for {set bit 0} {$bit < 10} {incr bit} {
+  set address_n($bit) [register_n "u_regs.access_addr_q\[$bit\]"]
+}
+set wdata2_n [register_n {u_regs.access_wdata_q[2]}]
+set pending_n [register_n u_regs.pending_q]
+set write_n [register_n u_regs.access_write_q]
+set read_flop [register {u_regs.bridge_rdata[2]}]
+set read_next [[$read_flop findITerm D] getNet]
+if {$read_next eq "NULL"} {
+  error "a1_eco: [$read_flop getName]/D is not connected"
+}
+set anchors(2) [list [register u_regs.evt_valid_q] [register {u_regs.evt_attr_q[0]}] \
+  [register {u_regs.access_addr_q[1]}] [register u_regs.access_write_q] $read_flop]
+
+# Find the main reset where it leaves its synchronizer
+# The synchronizer's output port is rst_n_out, active low, so the one net
+# whose buffers reach logic outside u_main_reset carries it in that
+# polarity. A hold buffer between the two stages sits outside the unit but
+# leads back into it, so loads are counted after the buffers.
+set reset_roots {}
+foreach inst $main_reset_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set outside 0
+    foreach net [buffer_tree [$iterm getNet]] {
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && ![is_buffer $load_inst] && ![string match u_main_reset.* [$load_inst getName]]} {
+          set outside 1
+        }
+      }
+    }
+    if {$outside} {
+      lappend reset_roots [$iterm getNet]
+    }
+  }
+}
+if {[llength $reset_roots] != 1} {
+  error "a1_eco: expected one net out of u_main_reset, found [llength $reset_roots]"
+}
+set main_reset [nearest_net [buffer_tree [lindex $reset_roots 0]] $anchors(2)]
+puts "a1_eco: main reset from [[lindex $reset_roots 0] getName], taken at [$main_reset getName]"
+
+set status_flop [spare_take 2 flop $anchors(2)]
+set status_n [[$status_flop findITerm QN] getNet]
+if {$status_n eq "NULL"} {
   error "a1_eco: [$status_flop getName]/QN is not in a scan chain"
 }
 
-# timeout term: valid, partial, cause TIMEOUT, attr GRE
-set timeout_gate [spare_take 2 nor2 $anchors]
-set attr_gate [spare_take 2 nand2 $anchors]
-set partial_gate [spare_take 2 nor2 $anchors]
-set term_gate [spare_take 2 nand2 $anchors]
-set timeout [new_net a1_gre_timeout]
-set attr_high [new_net a1_gre_attr_high]
-set partial_attr0 [new_net a1_gre_partial_attr0]
-set term_n [new_net a1_gre_term_n]
-pin_move $timeout_gate A $timeout_a
-pin_move $timeout_gate B $timeout_b
-pin_move $timeout_gate Y $timeout
-pin_move $attr_gate A $attr2_n
-pin_move $attr_gate B $attr1_n
-pin_move $attr_gate Y $attr_high
-pin_move $partial_gate A $partial_n
-pin_move $partial_gate B $attr0_n
-pin_move $partial_gate Y $partial_attr0
-pin_move $term_gate A $timeout
-pin_move $term_gate B $partial_attr0
-pin_move $term_gate Y $term_n
+# set term: valid, partial, cause TIMEOUT (0), attr GRE (1)
+set valid_partial [gate 2 nor2 [list A $valid_n B $partial_n] a1_gre_valid_partial]
+set cause01_n [gate 2 nand2 [list A $cause_n(0) B $cause_n(1)] a1_gre_cause01_n]
+set attr0_cause01 [gate 2 nor2 [list A $attr_n(0) B $cause01_n] a1_gre_attr0_cause01]
+set cause2_attr1_n [gate 2 nand2 [list A $cause_n(2) B $attr_n(1)] a1_gre_cause2_attr1_n]
+set attr2_valid_n [gate 2 nand2 [list A $attr_n(2) B $valid_partial] a1_gre_attr2_valid_n]
+set set_rest [gate 2 nor2 [list A $cause2_attr1_n B $attr2_valid_n] a1_gre_set_rest]
 
-# next state: set, hold unless cleared, synchronous reset
-set q_inverter [spare_take 2 inv $anchors]
-set hold_gate [spare_take 2 oai21 $anchors]
-set next_gate [spare_take 2 oai21 $anchors]
-set reset_gate [spare_take 2 nand2 $anchors]
-set d_inverter [spare_take 2 inv $anchors]
-set status_value [new_net a1_gre_status]
-set hold_n [new_net a1_gre_hold_n]
-set set_or_hold [new_net a1_gre_set_or_hold]
-set next_n [new_net a1_gre_next_n]
-set next [new_net a1_gre_next]
-pin_move $q_inverter A $status_q
-pin_move $q_inverter Y $status_value
-pin_move $hold_gate A1 $wdata2_n
-pin_move $hold_gate A2 $no_status_clear
-pin_move $hold_gate B $status_value
-pin_move $hold_gate Y $hold_n
-pin_move $next_gate A1 $term_n
-pin_move $next_gate A2 $attr_high
-pin_move $next_gate B $hold_n
-pin_move $next_gate Y $set_or_hold
-pin_move $reset_gate A $main_reset
-pin_move $reset_gate B $set_or_hold
-pin_move $reset_gate Y $next_n
-pin_move $d_inverter A $next_n
-pin_move $d_inverter Y $next
-pin_move $status_flop D $next
+# status address decode, access_addr_q == 2
+set address02_n [gate 2 nand2 [list A $address_n(0) B $address_n(2)] a1_status_address02_n]
+set address34_n [gate 2 nand2 [list A $address_n(3) B $address_n(4)] a1_status_address34_n]
+set address56_n [gate 2 nand2 [list A $address_n(5) B $address_n(6)] a1_status_address56_n]
+set address78_n [gate 2 nand2 [list A $address_n(7) B $address_n(8)] a1_status_address78_n]
+set address0234 [gate 2 nor2 [list A $address02_n B $address34_n] a1_status_address0234]
+set address5678 [gate 2 nor2 [list A $address56_n B $address78_n] a1_status_address5678]
+set address_low_n [gate 2 nand2 [list A $address0234 B $address5678] a1_status_address_low_n]
+set address_low [gate 2 nor2 [list A $address_n(1) B $address_low_n] a1_status_address_low]
+set status_address_n [gate 2 nand2 [list A $address_low B $address_n(9)] a1_status_address_n]
 
-# read data bit 2 at the status address
-set address_gate [spare_take 2 nor2 $anchors]
-set read_gate [spare_take 2 mux2 $anchors]
-set status_address [new_net a1_status_address]
-set read_value2 [new_net a1_read_value2]
-pin_move $address_gate A $address_a
-pin_move $address_gate B $address_b
-pin_move $address_gate Y $status_address
-pin_move $read_gate A1 $status_address
-pin_move $read_gate A2 $status_value
-pin_move $read_gate B1 $read_data2
-pin_move $read_gate B2 $read_data2
-pin_move $read_gate Y $read_value2
-pin_move [$block findInst {u_regs.bridge_rdata\[2\]$_SDFF_PN0_}] D $read_value2
+# hold unless a write to STATUS clears bit 2
+set write_access [gate 2 nor2 [list A $pending_n B $write_n] a1_gre_write_access]
+set clear_bit [gate 2 nor2 [list A $wdata2_n B $status_address_n] a1_gre_clear_bit]
+set keep [gate 2 nand2 [list A $write_access B $clear_bit] a1_gre_keep]
+set status [gate 2 inv [list A $status_n] a1_gre_status]
+
+# next state with the synchronous reset
+set next [gate 2 mux2 [list A1 $attr0_cause01 A2 $set_rest B1 $status B2 $keep] a1_gre_next]
+set next_n [gate 2 nand2 [list A $main_reset B $next] a1_gre_next_n]
+set status_d [gate 2 inv [list A $next_n] a1_gre_status_d]
+pin_move $status_flop D $status_d
+
+# read data bit 2 ORs in the status bit at its address
+set read_next_n [gate 2 inv [list A $read_next] a1_read_next2_n]
+set read_value [gate 2 oai21 [list A1 $status_address_n A2 $status_n B $read_next_n] a1_read_value2]
+pin_move $read_flop D $read_value
 change_done 2
+
+# Write the patched netlist alone when asked, for a check before routing
+if {[info exists ::env(A1_PATCH_ONLY)] && $::env(A1_PATCH_ONLY) eq "1"} {
+  write_verilog $a1_build/a1_patch.v
+  puts "a1_eco: changed nets [join [lsort [dict keys $changed_nets]] { }]"
+  puts "a1_eco: patch only, written $a1_build/a1_patch.v"
+  exit 0
+}
+
+# Record the M1 pads of the changed nets' vias
+# Many A0 pads reach past the end of their pin, and the reroute removes them
+# with the wires. They are written back after the route as M1 rectangles on
+# the pin's net, so that A0's M1 stays drawn.
+set changed_names [lsort [dict keys $changed_nets]]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set m1 [[[ord::get_db] getTech] findLayer M1]
+set old_pads {}
+foreach name $changed_names {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} continue
+  $path_iterator begin [$net getWire]
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} continue
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $m1} {
+          lappend old_pads [list $name $x $y [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+}
+puts "a1_eco: [llength $old_pads] M1 via pads recorded on the changed nets"
 
 # Destroy the changed nets' wires
 # A spare input that leaves its tie net changes that net too.
-set changed_names [lsort [dict keys $changed_nets]]
 foreach name $changed_names {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
@@ -280,9 +474,6 @@ close $list_file
 # and it rewrites every wire of a regular net. Each held net gets its wires
 # copied as special wires, which the router reads as fixed shapes, and its
 # own wire is detached until the route is written.
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
 set held {}
 set boxes 0
 foreach net [$block getNets] {
@@ -330,7 +521,9 @@ puts "a1_eco: [expr {[llength $held] / 3}] nets held with $boxes shapes"
 # pass replaced. Their wires and vias are not affected.
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 global_route -verbose
-set route_args [list -output_drc $reports/a1_route_drc.rpt -verbose 1]
+# Via-in-pin on M1 is meant to keep the new pads on their pins, but on run
+# 006 21 new pads still reached past the M1 of a pin stub.
+set route_args [list -output_drc $reports/a1_route_drc.rpt -verbose 1 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
 if {[info exists ::env(A1_ROUTE_PASSES)] && $::env(A1_ROUTE_PASSES) ne ""} {
   lappend route_args -droute_end_iter [expr {$::env(A1_ROUTE_PASSES) - 1}]
   puts "a1_eco: router capped at $::env(A1_ROUTE_PASSES) passes"
@@ -365,6 +558,49 @@ foreach name $changed_names {
   }
 }
 puts "a1_eco: $markers router markers on the changed nets, [llength $open_nets] changed nets without wires"
+
+# Write A0's via pads back on the net of the pin under each
+# The pin's net is the one whose pin box overlaps the pad most, which for a
+# moved pin is its new net. Each pad is appended to that net's wire as a
+# rectangle on M1.
+set pad_nets [dict create]
+foreach name $changed_names {
+  foreach iterm [[$block findNet $name] getITerms] {
+    dict set pad_nets $iterm $name
+  }
+}
+set scratch [odb::dbNet_create $block a1_pad_scratch]
+set restored 0
+foreach pad $old_pads {
+  lassign $pad name x y dx1 dy1 dx2 dy2
+  set best $name
+  set best_area 0
+  dict for {iterm pin_net} $pad_nets {
+    set box [$iterm getBBox]
+    set width [expr {min([$box xMax], $x + $dx2) - max([$box xMin], $x + $dx1)}]
+    set height [expr {min([$box yMax], $y + $dy2) - max([$box yMin], $y + $dy1)}]
+    if {$width > 0 && $height > 0 && $width * $height > $best_area} {
+      set best $pin_net
+      set best_area [expr {$width * $height}]
+    }
+  }
+  set net [$block findNet $best]
+  set pad_wire [odb::dbWire_create $scratch]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $pad_wire
+  $encoder newPath $m1 ROUTED
+  $encoder addPoint $x $y
+  $encoder addRect $dx1 $dy1 $dx2 $dy2
+  $encoder end
+  if {[$net getWire] eq "NULL"} {
+    odb::dbWire_create $net
+  }
+  [$net getWire] append $pad_wire
+  odb::dbWire_destroy $pad_wire
+  incr restored
+}
+odb::dbNet_destroy $scratch
+puts "a1_eco: $restored A0 via pads written back on M1"
 
 # Fill the rows
 # No cell moved, so the placer should find no gap.

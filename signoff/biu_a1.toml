@@ -15,9 +15,10 @@ patience = 2
 [vars]
 flow = "build/a1/flow"
 
-# ECO database and the patched netlist it was routed from
+# ECO database, and the patched RTL synthesized by make a1-synth, which equiv
+# compares it with
 [files]
-synth = "$flow/eco.v"
+synth = "build/a1/synth/synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
