@@ -85,8 +85,12 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow stages to placement, into `build/flow` |
 | `make cts`, `make global-route`, `make detail-route`, `make final` | the clock trees, routing and the final database, netlist, SPEF and GDS |
 | `make final ROUTE_PASSES=3 ROUTE_THREADS=12` | a trial route: the router stops after `ROUTE_PASSES` passes, and the stage keeps the markers for sign-off to judge |
-| `make eco` | timing repair on the extracted, routed database, beside the chain to `final` (its repair stops with RSZ-0074 on run 006's route, see `runs/006-signoff.rst`) |
-| `make signoff` | the flow to GDS, the whole `signoff run`, then the scan shift simulation, the four-state check, the spare check and the floorplan check on the final database (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make eco` | timing, slew and capacitance repair on the extracted, routed database, with the changed nets rerouted; the final stage reads its database |
+| `make signoff` | both revisions to GDS (A0, then the A1 ECO on A0's final database), `signoff run` on `signoff/biu.toml` and `signoff/biu_a1.toml`, then the scan shift simulation, the four-state check on the synthesized, stitched and final netlists, the spare check and the floorplan check on A0, and the scan shift, four-state check, base-layer compare and spare count on A1 (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make a1-sources`, `make a1-bench` | the A1 RTL and testbench, patched from `eco/` into `build/a1/src`, and a run of its testbench |
+| `make a1-synth`, `make a1-eco` | synthesis of the A1 RTL, and the A1 metal-only ECO on A0's final database into `build/a1/flow` |
+| `make layer-compare`, `make a1-count-spares` | the XOR of every layer through M1 of the A0 and A1 GDS, and the spares that each A1 change uses |
+| `make handoff` | the hand-off views of A0 and A1 into `build/handoff`, see `doc/integration.rst` |
 | `make check-floorplan`, `make check-spares`, `make scan-shift` | the own checks on a database of your choice |
 | `tb/run.sh` | a local build and run of the testbench |
 
@@ -96,9 +100,10 @@ Other targets:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/` | testbench, reference model, macro model, Murphi models |
+| `eco/` | the A1 patches of the RTL and testbench, and notes on their gate-level form |
 | `constraints/` | SDC by mode |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the A1 ECO and the hand-off views |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, review table, verification plan |
+| `doc/` | specification, interface, integration notes, review table, verification plan |
 | `runs/` | run table and run records |
 | `tests/` | unit tests of the units and their inputs |
