@@ -91,13 +91,31 @@ The kit has no 2:1 multiplexer, so an AO22 with one inverter serves as one.
 The logic is LVT like the synthesized logic, so that an ECO gate in the merge
 loop is as fast as its neighbours. Cells are named
 ``spare_<group>_<kind>`` with a copy number where a kind repeats (for example
-``spare_07_nand2_3``). Every input is tied to one of the group's ``TIELO``
-cells, and outputs are left open. The spare logic, its tie cells and tie nets
-are ``dont_touch``. The spare flop is not, because a ``dont_touch`` flop stops
-the tree builder. Its ``CLK`` is on the root ``clk`` net, so it gets a leaf
-of the tree, its ``SE`` is on the ``scan_en`` branch of the nearest scan flop,
-and its ``D`` is tied low. The stitch stage puts it in the
-``clk`` chain of its strip.
+``spare_07_nand2_3``).
+
+The cells of a group are chained, so that every spare output has a load and
+therefore a routed net and a V1 via in A0. The tie-high cell drives the first
+input of the first gate (``A``, or ``A1`` on AOI21, OAI21 and AO22), each
+gate's output drives the first input of the next gate, and the last gate's
+output drives the flop's ``D``. The links are the nets ``spare_<group>_high``
+and ``spare_<group>_chain_<n>``. Every other input is tied to one of the
+group's ``TIELO`` cells on a net ``spare_<group>_low_<n>``. The tie cells are
+still counted as if every input were tied, and the tied inputs are spread
+evenly over them, which left at most 8 inputs on a tie cell in the first run
+with chains.
+
+A metal-only ECO takes a gate out of its chain by moving the load of the
+gate's output onto the net on the gate's first input, and only then wires the
+gate. No pin then needs a V1 via that A0 lacks, and the ECO stage stops if
+the route adds or moves a V1 via on any pin. When the flop is taken, the last
+gate still on the chain is left without a load and loses its V1 via, and the
+ECO writes that via's M1 pad back as a plain M1 shape.
+
+The spare logic, its tie cells, tie nets and chain nets are ``dont_touch``.
+The spare flop is not, because a ``dont_touch`` flop stops the tree builder.
+Its ``CLK`` is on the root ``clk`` net, so it gets a leaf of the tree, its
+``SE`` is on the ``scan_en`` branch of the nearest scan flop, and its ``D``
+ends the chain. The stitch stage puts it in the ``clk`` chain of its strip.
 
 Running the stages and checks
 -----------------------------

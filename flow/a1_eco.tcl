@@ -22,6 +22,20 @@ set changed_nets [dict create]
 set used_spares [dict create]
 puts "a1_eco: read $a1_in"
 
+# Require A0's spares in chains
+# An open spare output has no V1 via in A0, and the ECO cannot add one
+# without changing M1, so a database with unchained spares is refused.
+set chain_count 0
+foreach net [$block getNets] {
+  if {[string match spare_*_chain_* [$net getName]]} {
+    incr chain_count
+  }
+}
+if {$chain_count == 0} {
+  error "a1_eco: $a1_in has no spare_NN_chain_* nets, so its spare outputs are open and have no V1 via. Rebuild A0 with the chained spare stage."
+}
+puts "a1_eco: $chain_count spare chain nets"
+
 # Index the registers by their RTL names
 # Yosys names each flop after its register and adds a cell type after "$_",
 # and odb escapes the brackets, so the index key drops both.
@@ -167,23 +181,31 @@ proc fanout_ends {iterm {limit 3000}} {
 }
 
 # Spare cell helpers
-# A spare is free while its output is open (D tied, for the flop) and every
-# input is on a tie net of its group.
+# A0 chains each group from its tie-high cell through the first input of
+# every gate to the flop's D. A gate is free while its output is on its
+# group's chain and every input is on the chain or a tie net of the group.
+# The flop is free while D is on the chain, or on the tie-high net once every
+# gate before it is taken.
 proc spare_free {inst} {
+  if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} {
+    return 0
+  }
+  set flop [string match SDF* [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ne "SIGNAL"} continue
     set net [$iterm getNet]
-    set pin [$mterm getName]
-    if {[$mterm getIoType] eq "OUTPUT"} {
-      if {[string match SDF* [[$inst getMaster] getName]]} continue
-      if {$net ne "NULL"} {
+    set name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {$flop} {
+      if {[$mterm getName] eq "D" && ![regexp "^${group}_(chain_\[0-9\]+|high)\$" $name]} {
         return 0
       }
-    } elseif {$pin ni {CLK SE SI}} {
-      if {$net eq "NULL" || ![string match spare_*_low_* [$net getName]]} {
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      if {![string match ${group}_chain_* $name]} {
         return 0
       }
+    } elseif {![regexp "^${group}_(low_\[0-9\]+|high|chain_\[0-9\]+)\$" $name]} {
+      return 0
     }
   }
   return 1
@@ -219,8 +241,9 @@ proc spare_take {change kind anchors} {
 }
 
 # Move a pin to another net and mark both nets for routing
-# dont_touch is cleared on the instance and the old net for the move and set
-# again afterwards, because odb refuses to disconnect them otherwise.
+# dont_touch is cleared on the instance and both nets for the move and set
+# again afterwards, because odb refuses to connect or disconnect them
+# otherwise.
 proc pin_move {inst pin net} {
   global changed_nets
   set iterm [$inst findITerm $pin]
@@ -231,15 +254,63 @@ proc pin_move {inst pin net} {
   set inst_touch [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   if {$old ne "NULL"} {
-    set net_touch [$old isDoNotTouch]
+    set old_touch [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
-    $old setDoNotTouch $net_touch
+    $old setDoNotTouch $old_touch
     dict set changed_nets [$old getName] 1
   }
+  set net_touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $net_touch
   $inst setDoNotTouch $inst_touch
   dict set changed_nets [$net getName] 1
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Take a spare gate out of its group's chain
+# The load of the gate's output moves to the net on the gate's first input,
+# so the chain closes behind it and keeps every via it had in A0. The output
+# net is returned, to be destroyed once the gate's own pins have left it.
+proc chain_unlink {inst} {
+  set first [$inst findITerm A]
+  if {$first eq "NULL"} {
+    set first [$inst findITerm A1]
+  }
+  set output [$inst findITerm Y]
+  if {$first eq "NULL" || $output eq "NULL"} {
+    error "a1_eco: [$inst getName] has no first input or no Y"
+  }
+  set in [$first getNet]
+  set out [$output getNet]
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] > 1 || [$out getBTermCount] > 0} {
+    error "a1_eco: chain net [$out getName] of [$inst getName] has [llength $loads] loads"
+  }
+  foreach load $loads {
+    pin_move [$load getInst] [[$load getMTerm] getName] $in
+  }
+  return $out
+}
+
+# Keep an emptied chain net until A0's vias on it are recorded
+set emptied_nets {}
+proc chain_drop {net} {
+  global emptied_nets changed_nets
+  if {[$net getITermCount] + [$net getBTermCount] > 0} {
+    error "a1_eco: [$net getName] still has pins after its gate left the chain"
+  }
+  lappend emptied_nets [$net getName]
+  dict unset changed_nets [$net getName]
 }
 
 proc new_net {name} {
@@ -254,11 +325,13 @@ proc new_net {name} {
 proc gate {change kind inputs output} {
   global anchors
   set inst [spare_take $change $kind $anchors($change)]
+  set chain [chain_unlink $inst]
   foreach {pin net} $inputs {
     pin_move $inst $pin $net
   }
   set net [new_net $output]
   pin_move $inst Y $net
+  chain_drop $chain
   return $net
 }
 
@@ -414,25 +487,90 @@ set read_value [gate 2 oai21 [list A1 $status_address_n A2 $status_n B $read_nex
 pin_move $read_flop D $read_value
 change_done 2
 
-# Write the patched netlist alone when asked, for a check before routing
-if {[info exists ::env(A1_PATCH_ONLY)] && $::env(A1_PATCH_ONLY) eq "1"} {
-  write_verilog $a1_build/a1_patch.v
-  puts "a1_eco: changed nets [join [lsort [dict keys $changed_nets]] { }]"
-  puts "a1_eco: patch only, written $a1_build/a1_patch.v"
-  exit 0
+# Report spare outputs left open
+# A taken flop or last gate leaves the gate before it without a load. The
+# router then drops that output's V1 via, and the pad write-back below keeps
+# its M1.
+foreach name [lsort [dict keys $changed_nets]] {
+  if {![regexp {^spare_[0-9]+_(high|chain_[0-9]+)$} $name]} continue
+  set net [$block findNet $name]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    set drivers [lmap iterm [$net getITerms] {pin_name $iterm}]
+    puts "a1_eco: $name is left without a load, so the V1 via of [join $drivers { }] is removed"
+  }
 }
+
+# List the V1 vias of some nets by the pin under each M1 pad
+# A pin is found by its M1 shapes, not by its net, so that a via recorded on
+# a pin's A0 net is matched to the same pin on its new net.
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set m1 [[[ord::get_db] getTech] findLayer M1]
+proc pin_vias {names} {
+  global block m1 path_iterator path path_shape
+  set pins {}
+  foreach name $names {
+    foreach iterm [[$block findNet $name] getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {$layer eq $m1} {
+          lappend pins [list [pin_name $iterm] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+  }
+  set vias [dict create]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} continue
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne $m1} continue
+          foreach pin $pins {
+            lassign $pin key x1 y1 x2 y2
+            if {min($x2, $x + [$box xMax]) > max($x1, $x + [$box xMin])
+                && min($y2, $y + [$box yMax]) > max($y1, $y + [$box yMin])} {
+              dict set vias $key "[$via getName] $x $y" 1
+            }
+          }
+        }
+      }
+    }
+  }
+  dict map {key found} $vias {lsort [dict keys $found]}
+}
+
+# Record A0's V1 vias on every pin of the changed nets
+set changed_names [lsort [dict keys $changed_nets]]
+set a0_vias [pin_vias [concat $changed_names $emptied_nets]]
+set via_count 0
+dict for {key vias} $a0_vias {
+  incr via_count [llength $vias]
+}
+puts "a1_eco: $via_count A0 V1 vias recorded on [dict size $a0_vias] pins of the changed nets"
 
 # Record the M1 pads of the changed nets' vias
 # Many A0 pads reach past the end of their pin, and the reroute removes them
 # with the wires. They are written back after the route as M1 rectangles on
 # the pin's net, so that A0's M1 stays drawn.
-set changed_names [lsort [dict keys $changed_nets]]
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set m1 [[[ord::get_db] getTech] findLayer M1]
 set old_pads {}
-foreach name $changed_names {
+foreach name [concat $changed_names $emptied_nets] {
   set net [$block findNet $name]
   if {[$net getWire] eq "NULL"} continue
   $path_iterator begin [$net getWire]
@@ -454,6 +592,23 @@ foreach name $changed_names {
   }
 }
 puts "a1_eco: [llength $old_pads] M1 via pads recorded on the changed nets"
+
+# Destroy the chain nets that lost every pin
+foreach name $emptied_nets {
+  set net [$block findNet $name]
+  $net setDoNotTouch 0
+  odb::dbNet_destroy $net
+}
+puts "a1_eco: [llength $emptied_nets] emptied chain nets destroyed"
+
+# Write the patched netlist and database alone when asked, for a check before routing
+if {[info exists ::env(A1_PATCH_ONLY)] && $::env(A1_PATCH_ONLY) eq "1"} {
+  write_verilog $a1_build/a1_patch.v
+  write_db $a1_build/a1_patch.odb
+  puts "a1_eco: changed nets [join $changed_names { }]"
+  puts "a1_eco: patch only, written $a1_build/a1_patch.v and a1_patch.odb"
+  exit 0
+}
 
 # Destroy the changed nets' wires
 # A spare input that leaves its tie net changes that net too.
@@ -521,9 +676,9 @@ puts "a1_eco: [expr {[llength $held] / 3}] nets held with $boxes shapes"
 # pass replaced. Their wires and vias are not affected.
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 global_route -verbose
-# Via-in-pin on M1 is meant to keep the new pads on their pins, but on run
-# 006 21 new pads still reached past the M1 of a pin stub.
-set route_args [list -output_drc $reports/a1_route_drc.rpt -verbose 1 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
+# Pin access is set as in A0's detailed route, so that the router can pick
+# A0's access points and reuse every V1 via recorded above.
+set route_args [list -output_drc $reports/a1_route_drc.rpt -verbose 1]
 if {[info exists ::env(A1_ROUTE_PASSES)] && $::env(A1_ROUTE_PASSES) ne ""} {
   lappend route_args -droute_end_iter [expr {$::env(A1_ROUTE_PASSES) - 1}]
   puts "a1_eco: router capped at $::env(A1_ROUTE_PASSES) passes"
@@ -559,6 +714,44 @@ foreach name $changed_names {
 }
 puts "a1_eco: $markers router markers on the changed nets, [llength $open_nets] changed nets without wires"
 
+# Require every pin to keep A0's V1 vias
+# A new or moved V1 via changes M1, which the ECO must not. A pin without a
+# via is allowed only where it is alone on its net.
+set route_vias [pin_vias $changed_names]
+set via_misses {}
+dict for {key vias} $route_vias {
+  set recorded [expr {[dict exists $a0_vias $key] ? [dict get $a0_vias $key] : {}}]
+  foreach via $vias {
+    if {$via ni $recorded} {
+      lappend via_misses "$key new V1 via $via, A0 had [expr {$recorded eq {} ? "none" : [join $recorded {, }]}]"
+    }
+  }
+}
+foreach name $changed_names {
+  set net [$block findNet $name]
+  set alone [expr {[$net getITermCount] + [$net getBTermCount] == 1}]
+  foreach iterm [$net getITerms] {
+    set key [pin_name $iterm]
+    if {[dict exists $a0_vias $key] && ![dict exists $route_vias $key]} {
+      if {$alone} {
+        puts "a1_eco: $key is alone on $name and loses its V1 via [join [dict get $a0_vias $key] {, }]"
+      } else {
+        lappend via_misses "$key lost its V1 via [join [dict get $a0_vias $key] {, }]"
+      }
+    }
+  }
+}
+set via_file [open $reports/a1_pin_vias.txt w]
+puts $via_file [join $via_misses \n]
+close $via_file
+if {[llength $via_misses] > 0} {
+  foreach miss [lrange $via_misses 0 19] {
+    puts "a1_eco: $miss"
+  }
+  error "a1_eco: [llength $via_misses] pins have V1 vias that differ from A0, listed in $reports/a1_pin_vias.txt"
+}
+puts "a1_eco: every pin of the changed nets keeps its A0 V1 vias"
+
 # Write A0's via pads back on the net of the pin under each
 # The pin's net is the one whose pin box overlaps the pad most, which for a
 # moved pin is its new net. Each pad is appended to that net's wire as a
@@ -585,6 +778,9 @@ foreach pad $old_pads {
     }
   }
   set net [$block findNet $best]
+  if {$net eq "NULL"} {
+    error "a1_eco: the A0 pad at $x $y of $name lies on no pin of a changed net"
+  }
   set pad_wire [odb::dbWire_create $scratch]
   set encoder [odb::dbWireEncoder]
   $encoder begin $pad_wire

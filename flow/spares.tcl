@@ -277,19 +277,51 @@ proc add_spare {name master x y} {
   return $inst
 }
 
+# List the pins of a cell that the group wires
+proc input_pins {kind master} {
+  global db
+  if {$kind eq "flop"} {
+    return {D}
+  }
+  set pins {}
+  foreach mterm [[$db findMaster $master] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return $pins
+}
+
+proc output_pin {master} {
+  global db
+  foreach mterm [[$db findMaster $master] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      return [$mterm getName]
+    }
+  }
+  error "spares: $master has no output"
+}
+
 # Build the groups
 # Cells are packed in rows round the group point and legalized afterwards.
+# The cells of a group are chained. The tie-high cell drives the first input
+# of the first gate, each gate output drives the first input of the next
+# gate, and the last gate drives the flop's D. An open output has no V1 via in
+# A0, and a metal-only ECO cannot add one without changing M1, so every spare
+# output is given a load here.
 set row_height 0.27
 set site_width 0.054
 set spare_cells 0
 set spare_area 0.0
+set spare_links 0
 set group_index 0
 set untouchable {}
+set tie_nets {}
 foreach group $groups {
   lassign $group group_x group_y
   set prefix [format spare_%02d $group_index]
   set units [expr {($group_index + 1) * $total_units / $group_count - $group_index * $total_units / $group_count}]
-  set members {}
+  set members [list tiehi $spare_tiehi]
   for {set unit 0} {$unit < $units} {incr unit} {
     foreach {kind master copies} $spare_unit {
       for {set copy 0} {$copy < $copies} {incr copy} {
@@ -297,7 +329,25 @@ foreach group $groups {
       }
     }
   }
-  lappend members tiehi $spare_tiehi flop $spare_flop
+  lappend members flop $spare_flop
+
+  # count the tie cells as if every input were tied
+  # This keeps the group area the sizing assumed, and the fewer tied inputs
+  # are spread evenly over the same tie cells.
+  set inputs 0
+  set linked 0
+  foreach {kind master} $members {
+    set pins [input_pins $kind $master]
+    incr inputs [llength $pins]
+    if {[llength $pins]} {
+      incr linked
+    }
+  }
+  set ties [expr {($inputs + $spare_tie_loads - 1) / $spare_tie_loads}]
+  set low_loads [expr {$inputs - $linked}]
+  if {$low_loads < $ties} {
+    error "spares: $prefix has $low_loads tied inputs for $ties tie cells"
+  }
 
   # place the members in a block of rows
   set width 0.0
@@ -310,8 +360,10 @@ foreach group $groups {
   set y0 [expr {round(($group_y - $row_count * $row_height / 2.0) / $row_height) * $row_height}]
   set x $x0
   set y $y0
-  set tie_loads $spare_tie_loads
-  set ties 0
+  set low_index 0
+  set tie_count 0
+  set link NULL
+  set chain_index 0
   foreach {kind master} $members {
     set inst [add_spare ${prefix}_$kind $master $x $y]
     set x [expr {$x + [[$db findMaster $master] getWidth] / double($dbu)}]
@@ -322,36 +374,57 @@ foreach group $groups {
     incr spare_cells
     set spare_area [expr {$spare_area + [master_area $master]}]
 
-    # tie the inputs low, a new tie cell every few loads
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
-      if {$kind eq "flop" && [$mterm getName] ne "D"} continue
-      if {$tie_loads == $spare_tie_loads} {
-        set tie [add_spare ${prefix}_tielo_$ties $spare_tielo $x $y]
-        set tie_net [odb::dbNet_create $block ${prefix}_low_$ties]
+    # take the chain on the first input and tie the others low
+    set pins [input_pins $kind $master]
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if {$pin eq [lindex $pins 0]} {
+        $iterm connect $link
+        continue
+      }
+      if {$low_index * $ties / $low_loads == $tie_count} {
+        set tie [add_spare ${prefix}_tielo_$tie_count $spare_tielo $x $y]
+        set tie_net [odb::dbNet_create $block ${prefix}_low_$tie_count]
         [$tie findITerm L] connect $tie_net
         lappend untouchable $tie $tie_net
+        lappend tie_nets $tie_net
         set x [expr {$x + [[$db findMaster $spare_tielo] getWidth] / double($dbu)}]
-        incr ties
+        incr tie_count
         incr spare_cells
         set spare_area [expr {$spare_area + [master_area $spare_tielo]}]
-        set tie_loads 0
       }
       $iterm connect $tie_net
-      incr tie_loads
+      incr low_index
     }
 
     # leave the flop free for the tree builder and the chains
     if {$kind eq "flop"} {
       [$inst findITerm CLK] connect $clock_net
       [$inst findITerm SE] connect [nearest_scan_enable $group_x $group_y]
-    } else {
-      lappend untouchable $inst
+      continue
     }
+    lappend untouchable $inst
+
+    # drive the next cell of the chain
+    if {$kind eq "tiehi"} {
+      set link [odb::dbNet_create $block ${prefix}_high]
+    } else {
+      set link [odb::dbNet_create $block ${prefix}_chain_$chain_index]
+      incr chain_index
+    }
+    [$inst findITerm [output_pin $master]] connect $link
+    lappend untouchable $link
+    incr spare_links
   }
   incr group_index
 }
+
+# Report the chains and the largest tie load
+set most_loads 0
+foreach net $tie_nets {
+  set most_loads [expr {max($most_loads, [llength [$net getITerms]] - 1)}]
+}
+puts "spares: $spare_links spare outputs chained, [llength $tie_nets] tie-low cells of at most $most_loads loads"
 
 # Protect the spare logic once its supplies are joined
 # global_connect skips dont_touch cells, so it runs first.

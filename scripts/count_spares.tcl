@@ -98,8 +98,30 @@ if {$fault eq "moved"} {
   }
 }
 
+# Tell a spare whose only change is its chain input
+# A gate taken out of a spare chain passes its load on to the net on its
+# own first input, so the next cell of the chain moves from one chain net to
+# another without being used.
+proc chain_net {net {group spare_[0-9]+}} {
+  regexp "^${group}_(high|chain_\[0-9\]+)\$" $net
+}
+
+proc chain_relink {name pins new_pins} {
+  regexp {^spare_[0-9]+} $name group
+  set relinks 0
+  foreach {pin net} $pins {pin new_net} $new_pins {
+    if {$net eq $new_net} continue
+    if {![chain_net $net $group] || ![chain_net $new_net $group]} {
+      return 0
+    }
+    incr relinks
+  }
+  expr {$relinks > 0}
+}
+
 # Compare the instances
 set start [clock seconds]
+set spares_relinked {}
 set before [instance_table $reference]
 set after [instance_table $candidate]
 set added {}
@@ -122,10 +144,12 @@ dict for {name row} $after {
     lappend moved $name
   }
   if {$pins ne $new_pins} {
-    if {[string match spare_* $name]} {
-      lappend spares_changed $name
-    } else {
+    if {![string match spare_* $name]} {
       lappend logic_changed $name
+    } elseif {[chain_relink $name $pins $new_pins]} {
+      lappend spares_relinked $name
+    } else {
+      lappend spares_changed $name
     }
   }
 }
@@ -142,10 +166,12 @@ foreach {what list} [list added $added removed $removed "moved or replaced" $mov
   }
 }
 puts "count_spares: [llength $logic_changed] logic cells with moved pins: [join [lsort $logic_changed] { }]"
+puts "count_spares: [llength $spares_relinked] spare cells with a new chain input alone: [join [lsort $spares_relinked] { }]"
 
 # Group the changed spares into changes
 # Spares that share a signal net belong to one change, so each group is one
-# change. Supplies, ties, clock and scan pins join every group and are skipped.
+# change. Supplies, ties, spare chains, clock and scan pins join spares of
+# different changes and are skipped.
 set group_of [dict create]
 set groups {}
 foreach name $spares_changed {
@@ -160,7 +186,7 @@ proc find_group {name} {
 }
 foreach name $spares_changed {
   foreach {pin net} [lindex [dict get $after $name] 4] {
-    if {$net eq "" || [string match spare_*_low_* $net] || $pin in {VDD VSS CLK SE SI}} continue
+    if {$net eq "" || [string match spare_*_low_* $net] || [chain_net $net] || $pin in {VDD VSS CLK SE SI}} continue
     foreach iterm [[$candidate findNet $net] getITerms] {
       set other [[$iterm getInst] getName]
       if {[dict exists $group_of $other]} {
