@@ -8,3 +8,5 @@ run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,
 004-route,d0c1c19,global route,1.4,0.0,15.0,0,,10287.9,74468
 005-route,a13be4a,detailed route (3 passes; fill failed),1.4,0.0,15.0,0,3560,10287.9,74468
 006-signoff,c80464f,sign-off (three-pass trial route),-42.1,-1653.5,8.1,0,3560,10287.9,74468
+007-route,693eb19,sign-off (clean route; final stage without the ECO),7.7,0.0,4.4,0,0,10640.9,78567
+007-density060,693eb19,global route (density 0.60),16.1,0.0,15.0,0,,,

@@ -8,7 +8,7 @@ out as AXI4 bursts of one or two lines. Merge timeout and enables sit behind an
 AHB-Lite port on the asynchronous 250 MHz fabric clock. The block is flat and
 is built at full size on ASAP7 at 933 MHz.
 
-![routed layout, run 006](runs/006-signoff.png)
+![routed layout, run 007](runs/007-route.png)
 
 ## Status
 
@@ -24,30 +24,34 @@ against the figure measured so far, with the run that gave it.
 | Last B to DSB completion | 4 cycles | 4 | bench `latency` |
 | RTL lines and branches covered | 90% | 100%, 100% | sign-off `coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28, 20 | sign-off `mutants` |
-| Cells at synthesis (SLOTS = 8) | about 50,000 planned | 67,614 | `make synth`, see the specification, section Size |
-| Setup slack at placement, SS | -54 ps or better | -2.4 ps (-41.8 ps on a trial global route) | run 003, `runs/003-placement.rst` |
-| Setup slack after global route, SS, clock trees built | 0 | +1.4 ps (run 002: -30.6 ps) | run 004, `runs/004-route.rst` |
-| Hold slack after global route, FF | 0 | +15.0 ps | run 004 |
-| Global route overflow | 0 | 0 | runs 002 and 004 |
-| Cells after global route | 100,000 at most | 74,468 | run 004 |
-| Spare share and farthest cell, placed | 3%, 15 um | 3.61%, 13.77 um | run 004 |
-| Detailed routing | no violation | not converged: 3,560 markers after a trial route of three passes (sign-off counts 3,118) | run 006, `runs/006-signoff.rst` |
-| Setup slack on the routed database, SS | 0 | -42.1 ps, 128 endpoints | run 006, sign-off `slack` |
-| Removal slack in shift mode | 0 | -45.7 ps at the reset synchronizer | run 006, sign-off `slack` |
-| Slew | 0.32 ns | 0.350 ns, 44 pins at SS | run 006, sign-off `electrical` |
-| DRC and LVS | no class beyond a stock block's | 90 DRC markers in six rules, 182 shorts | run 006, sign-off `drc` and `lvs` |
-| Power, TT workload | none given | 34.55 mW (macros 16.23 mW, an estimate) | run 006, sign-off `power` |
-| Static IR drop | 3% | 1.94% | run 006, sign-off `ir` |
-| Four-state check on the netlist | no unknown control output | fails from 161 ns (X pessimism in the reset of `u_drain.credits_q[3]`) | run 006, `make signoff` |
-| Signed off | SIGNOFF PASS | not yet | run 006 |
+| Cells at synthesis (SLOTS = 8) | about 50,000 planned, corrected to 65,000 to 68,000 | 70,815, of which 4,265 are reset gates | run 007, see the specification, section Size |
+| Outline | 50% starting utilization, fixed at the freeze | 177.660 x 137.160 um (24,367.8 um2); 51.3% with the reset gates | run 007, floorplan check |
+| Setup slack after global route, SS, clock trees built | 0 | +5.2 ps | run 007, `runs/007-route.rst` |
+| Global route overflow | 0 | 0 | run 007 |
+| Detailed routing | no violation | 0 violations after seven passes | run 007, sign-off `routing` |
+| Setup slack on the routed database, SS | 0 | +8.8 ps | run 007, sign-off `slack` |
+| Hold slack, FF, func and shift | 0 | +4.4 ps and +1.4 ps | run 007, sign-off `slack` |
+| Removal slack in shift mode | 0 | met | run 007, sign-off `slack` |
+| Slew | 0.32 ns | 0.3251 ns at 1 pin at SS | run 007, sign-off `electrical` |
+| Clock slew, TT | 60 ps | 118.2 ps at 425 clock pins | run 007, sign-off `clocks` |
+| Port skew | 53.6 ps | 55.6 ps at 2 port registers | run 007, sign-off `clocks` |
+| DRC and LVS | no class beyond a stock block's | pass, pass | run 007, sign-off `drc` and `lvs` |
+| Cells after routing | 100,000 at most | 78,567 | run 007 |
+| Spare share and farthest cell | 3%, 15 um | 3.42%, 13.75 um | run 007, spare check |
+| Power, TT workload | none given | 34.91 mW (macros 16.23 mW, an estimate) | run 007, sign-off `power` |
+| Static IR drop | 3% | 1.51% | run 007, sign-off `ir` |
+| Four-state check on the netlists | no unknown control output | pass on the synthesized, stitched and final netlists | run 007 |
+| A1 stepping | signed off, base layers equal | not run on this A0 | see `signoff/pending` |
+| Signed off | SIGNOFF PASS | not yet: SIGNOFF FAIL on `clocks`, with `electrical` open | run 007 |
 
 The bench, coverage and mutant figures are from `signoff run signoff/biu.toml
 --only lock,design,bench,coverage,mutants` on commit bbebdf9 of the RTL and
-bench. Run 002 was made on the RTL of commit b67a75a, before the restructure
-of the intake and I1 paths, run 003 on that of commit 4799384, before the
-fix of the pair link, and runs 004 to 006 on the frozen RTL. Run 006 is the first whole
-`signoff run` on a routed, filled GDS. Its misses stand in `signoff/pending` with their figures,
-and every other check passed.
+bench, and again in run 007's whole sign-off run. Run 007 rebuilt the frozen
+RTL from synthesis with the flow of commit 693eb19 and routed it clean. Its
+final stage ran on the route directly, without the ECO stage, and the whole
+`signoff run signoff/biu.toml` then ran on that database (not `make
+signoff`, which now also builds A1). The record, `runs/007-route.rst`, gives
+the figures, and the misses stand in `signoff/pending`.
 
 The RTL is frozen from commit bbebdf9 on, as the specification describes in
 section RTL freeze.
