@@ -103,10 +103,9 @@ First review
        the 20 worst ``clk`` paths all start at the ordering unit's ready
        vector, and no ready input is among them. Bench throughput goals
        (pass). Run 004 after global routing: worst setup slack +1.4 ps over
-       every path, the AXI ports included. Sign-off run 006 on the routed
-       database: 128 ``clk`` endpoints miss setup at SS, in the drain, the
-       merge unit and the intake from ``lsu_st_addr``, and no ``axi_*`` port
-       starts or ends a failing path. Listed as a miss under ``slack``.
+       every path, the AXI ports included. Sign-off run 007 on the routed,
+       extracted database: setup +8.8 ps at SS over every path, the AXI
+       ports included (pass).
    * - DR-11
      - medium
      - The first W beat driven from the lane register in the macro channel
@@ -115,24 +114,25 @@ First review
        moves to cycle 6.
      - Flow timing after global routing in run 002, where no ``axi_w*``
        path is among the 20 worst ``clk`` paths; bench figure
-       ``nre_first_w_cycles`` (6, pass). Sign-off run 006 on the routed
-       database: no ``axi_w*`` port is on a failing path at any corner.
+       ``nre_first_w_cycles`` (6, pass). Sign-off run 007 on the routed
+       database: ``slack`` passes at every corner, the ``axi_w*`` ports
+       included.
    * - DR-12
      - medium
      - The kit's Liberty gives a macro about 5 mW, so the IR check would run
        on 5.9 mW per macro instead of 0.9 mW.
      - Sign-off gets a timing-identical view without power tables.
-     - Sign-off run 006, ``power`` (pass, 34.55 mW at TT on the workload,
+     - Sign-off run 007, ``power`` (pass, 34.91 mW at TT on the workload,
        of which 16.23 mW are the 18 macros at 0.9 mW) and ``ir`` (pass,
-       1.94% on VDD and 1.52% on VSS, against 3%).
+       1.51%, against 3%, with the M5 straps every 8.1 um).
    * - DR-13
      - medium
      - Five stacked pairs with the platform's 10 um halo do not fit below the
        keep-out.
      - Macro spacing set by script at about 1 um, south strip clear.
      - Floorplan check in CI (passes, and catches a turned macro); the
-       global route of run 002, after the tree and 10,824 hold buffers, has
-       no overflow.
+       global route of run 007 has no overflow and its detailed route no
+       violation.
 
 Second review
 -------------
