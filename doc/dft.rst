@@ -234,24 +234,21 @@ Self-tests                          all three failures were caught
 The groups stood within 13.75 um of every cell before legalization, and the
 legalized centres moved that to 14.15 um.
 
-The four-state check fails on the synthesized netlist of the frozen RTL and
-on the final netlist of run 006, while it still passes on the RTL. The flop
-``u_drain.credits_q[3]`` keeps its unknown state through reset, because
-synthesis folded its synchronous reset into logic that computes D as not
-(Q and not Q). That is 1, the reset value, for either known state, but
-unknown in simulation. From 161 ns on, when the first line becomes ready,
-``axi_awvalid`` and then four more control outputs are unknown, and the DSB
-never completes. The netlist is correct for every known state. The miss
-stands in the pending list until synthesis keeps the synchronous reset gates
-out of the logic optimizer.
+Synthesis folded the synchronous reset of registers such as
+``u_drain.credits_q[3]`` into logic that computes D as not (Q and not Q),
+which is the reset value for either known state but unknown in simulation,
+so the check failed on the netlists of run 006 from 161 ns on. Synthesis now
+puts a kit AND2 or OR2 in front of each reset flop's D input before logic
+mapping (4,265 gates, 3,198 more cells). In run 007 the check passes on the
+synthesized, stitched, globally routed and final netlists, with no unknown
+value in 342 ``clk`` and 92 ``hclk`` cycles.
 
 Not yet covered
 ---------------
 
-The ``place`` stage still reads ``4_global_place.odb``, so the spares and
-chains reach the placed database only once it reads ``4_2_scan.odb``. The
-shift paths are timed only by sign-off's ``shift`` mode on a routed
-database, and the shift simulation has no delays, so hold on the chains
+The shift paths are repaired for hold in the flow's shift-hold stage and
+timed by sign-off's ``shift`` mode on the routed database, and the shift
+simulation has no delays, so hold on the chains
 between gated and ungated branches is not checked here. The spare share must
 be measured again on the final database, since repair and the clock tree
 add cells after the spares are sized.
