@@ -166,6 +166,9 @@ The whole ``signoff run signoff/biu.toml`` on that database ended with
 because their pending rows from run 006 had nothing left under them
 (``nothing fails under the pending row biu:routing: remove the row``), and
 ``record`` because ``runs/signoff.csv`` still held run 006's figures.
+A second run, ``--only placement,size,slack,routing --record`` on the same
+database after the stale rows were removed, passed those four checks again
+and wrote the new figures to ``runs/signoff.csv``.
 
 =============== ======= ==================================================
 Check           Result  Figure
