@@ -50,6 +50,31 @@ proc report_corners {step} {
   }
 }
 
+# Report the worst slew at register and gate clock pins
+# The property is the worst over the loaded corners, SS here. Sign-off's
+# limit is 60 ps at TT, where slews are smaller, so the count is the stricter.
+proc report_clock_slew {step} {
+  set worst 0
+  set worst_pin ""
+  set over 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set name "[[$iterm getInst] getName]/CLK"
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew > 60} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+    }
+  }
+  puts [format "cts: %s, worst clock pin slew at SS %.1f ps at %s, %d pins over 60 ps" $step $worst $worst_pin $over]
+}
+
 # Take the macros' clock pins off the tree
 # The tree builder would put all 18 macros on a tree of their own, clocked well
 # ahead of their lane registers, so they join the register tree after it.
@@ -124,6 +149,113 @@ foreach lane {0 1 2 3 4 5 6 7 8} {
   puts [format "cts: lane %d macros on %s after %s" $lane [$net getName] [$lane_clock getName]]
 }
 
+# Regroup wide clock leaves
+# Below a clock gate the builder makes an H-tree without sink clustering, and
+# its leaf buffers stand at the branch points, not among their registers. On
+# run 007 the merge unit's tag trees had leaves spanning 60 to 85 um, with the
+# buffer up to 41 um from its registers' centre, and 425 clock pins read 61 to
+# 118 ps of slew at TT against the 60 ps limit. Leaves of under 36 um with the
+# buffer in the middle read 49 ps or less with 30 registers. Each leaf whose
+# registers and buffer span more than 45 um is cut at the median of its longer
+# side until every group spans at most 35 um and has at most 20 loads; each
+# group then gets its own copy of the leaf buffer, fed from the leaf's parent
+# net and placed at the group's centre, so no level is added to the tree.
+proc leaf_span {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc leaf_groups {items max_span max_loads} {
+  lassign [leaf_span $items] width height
+  if {[llength $items] <= $max_loads && $width + $height <= $max_span} {
+    return [list $items]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $max_span $max_loads] \
+    [leaf_groups [lrange $sorted $half end] $max_span $max_loads]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_slew "before regrouping"
+set leaf_split_span [expr {45 * $dbu}]
+set leaf_group_span [expr {35 * $dbu}]
+set leaf_group_loads 20
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getBTermCount] > 0} continue
+  set driver ""
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    # A net that feeds a buffer is inside the tree, not a leaf; the builder's
+    # dummy loads drive nothing
+    set load [$iterm getInst]
+    if {[string match BUF* [[$load getMaster] getName]] && [[$load findITerm Y] getNet] ne "NULL"} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {!$leaf || $driver eq "" || [llength $loads] < 2} continue
+  set buffer [$driver getInst]
+  if {![string match clkbuf_* [$buffer getName]]} continue
+  lassign [$driver getAvgXY] found x y
+  lassign [leaf_span [concat $loads [list [list $driver $x $y]]]] width height
+  if {$width + $height > $leaf_split_span} {
+    lappend leaves $net
+  }
+}
+set leaf_copies 0
+foreach net $leaves {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set buffer [$driver getInst]
+  set master [$buffer getMaster]
+  set parent [[$buffer findITerm A] getNet]
+  set index 0
+  foreach group [leaf_groups $loads $leaf_group_span $leaf_group_loads] {
+    if {$index == 0} {
+      set group_buffer $buffer
+    } else {
+      set group_buffer [odb::dbInst_create $block $master [$buffer getName]_group$index]
+      set group_net [odb::dbNet_create $block [$net getName]_group$index]
+      $group_net setSigType CLOCK
+      [$group_buffer findITerm A] connect $parent
+      [$group_buffer findITerm Y] connect $group_net
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      incr leaf_copies
+    }
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 - [$master getWidth] / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 - [$master getHeight] / 2.0)}]
+    $group_buffer setLocation $x $y
+    $group_buffer setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "cts: [llength $leaves] clock leaves over 45 um regrouped, $leaf_copies leaf buffers added"
+
 # Order the scan chains by clock leaf
 source flow/scan_restitch.tcl
 
@@ -136,6 +268,7 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $reports/cts_latency.rpt
+report_clock_slew "after the tree"
 report_corners "after the tree"
 write_db $flow_build/5_1_tree.odb
 

@@ -67,8 +67,9 @@ report_corners "after global route"
 
 # Repair slew, capacitance and fanout on routed wires
 # The slew margin leaves room for the detailed wires, which put 44 pins of run
-# 006 over the limit after a repair without it.
-repair_design -slew_margin 10 -cap_margin 10
+# 006 over the limit after a repair without it. At 10% one pin of run 007
+# still read 0.3251 ns against 0.32 ns on its extracted wires, so it is 20%.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
