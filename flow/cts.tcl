@@ -75,6 +75,32 @@ proc report_clock_slew {step} {
   puts [format "cts: %s, worst clock pin slew at SS %.1f ps at %s, %d pins over 60 ps" $step $worst $worst_pin $over]
 }
 
+proc clk_register_arrival {pin} {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match *DFF* $cell] && ![string match SDF* $cell]} {
+    return ""
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] full_name] ne "clk"} {
+    return ""
+  }
+  get_property $pin arrival_max_rise
+}
+proc report_clk_arrivals {step} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set arrival [clk_register_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "cts: %s, %d clk registers arrive at %.1f ps on average at SS, from %.1f ps before to %.1f ps after" \
+    $step [llength $arrivals] $mean [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+  return $mean
+}
+
 # Take the macros' clock pins off the tree
 # The tree builder would put all 18 macros on a tree of their own, clocked well
 # ahead of their lane registers, so they join the register tree after it.
@@ -155,35 +181,99 @@ foreach lane {0 1 2 3 4 5 6 7 8} {
 # run 007 the merge unit's tag trees had leaves spanning 60 to 85 um, with the
 # buffer up to 41 um from its registers' centre, and 425 clock pins read 61 to
 # 118 ps of slew at TT against the 60 ps limit. Leaves of under 36 um with the
-# buffer in the middle read 49 ps or less with 30 registers. Each leaf whose
-# registers and buffer span more than 45 um is cut at the median of its longer
-# side until every group spans at most 35 um and has at most 20 loads; each
-# group then gets its own copy of the leaf buffer, fed from the leaf's parent
-# net and placed at the group's centre, so no level is added to the tree.
+# buffer in the middle read 49 ps or less with 30 registers.
+#
+# Where any leaf under a parent net spans more than 45 um with its buffer,
+# the registers of all that parent's leaves are cut at the median of the
+# longer side until every group spans at most 35 um and has at most 20
+# loads, and each group gets a leaf buffer at its centre: the leaf buffers
+# that were there first, then copies fed from the same parent, so no level is
+# added. Trees of over 150 registers, which the builder clustered, are left
+# as they are except that a wide leaf is cut alone in the same way. Cutting
+# each leaf alone everywhere, tried first on run 007's tree, also met the
+# slew (43.6 ps at SS), but hung 14 copies on each tag tree's parent and made
+# those registers 48 ps later than the mean (estimated, SS), against 39 ps
+# with the whole tree regrouped.
 proc leaf_span {items} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
     [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
+proc leaf_halves {items} {
+  lassign [leaf_span $items] width height
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
 proc leaf_groups {items max_span max_loads} {
   lassign [leaf_span $items] width height
   if {[llength $items] <= $max_loads && $width + $height <= $max_span} {
     return [list $items]
   }
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $index $items]
-  set half [expr {[llength $sorted] / 2}]
-  concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $max_span $max_loads] \
-    [leaf_groups [lrange $sorted $half end] $max_span $max_loads]
+  lassign [leaf_halves $items] low high
+  concat [leaf_groups $low $max_span $max_loads] [leaf_groups $high $max_span $max_loads]
+}
+# Cut the largest group until there are at least count groups
+proc leaf_groups_at_least {groups count} {
+  while {[llength $groups] < $count} {
+    set largest 0
+    for {set i 1} {$i < [llength $groups]} {incr i} {
+      if {[llength [lindex $groups $i]] > [llength [lindex $groups $largest]]} {
+        set largest $i
+      }
+    }
+    set groups [lreplace $groups $largest $largest {*}[leaf_halves [lindex $groups $largest]]]
+  }
+  return $groups
+}
+proc leaf_place {buffer group} {
+  set master [$buffer getMaster]
+  set xs [lmap item $group {lindex $item 1}]
+  set ys [lmap item $group {lindex $item 2}]
+  $buffer setLocation \
+    [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 - [$master getWidth] / 2.0)}] \
+    [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 - [$master getHeight] / 2.0)}]
+  $buffer setPlacementStatus PLACED
+}
+set leaf_copies 0
+# Hang each group on a leaf buffer: the given ones first, then copies of the first
+proc leaf_assign {parent buffers groups} {
+  global block leaf_copies
+  set index 0
+  foreach group $groups {
+    if {$index < [llength $buffers]} {
+      lassign [lindex $buffers $index] buffer net
+    } else {
+      lassign [lindex $buffers 0] first first_net
+      set buffer [odb::dbInst_create $block [$first getMaster] [$first getName]_group$index]
+      set net [odb::dbNet_create $block [$first_net getName]_group$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      incr leaf_copies
+    }
+    foreach item $group {
+      set iterm [lindex $item 0]
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    leaf_place $buffer $group
+    incr index
+  }
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_slew "before regrouping"
+report_clk_arrivals "before regrouping"
 set leaf_split_span [expr {45 * $dbu}]
 set leaf_group_span [expr {35 * $dbu}]
 set leaf_group_loads 20
-set leaves {}
+set leaf_tree_limit 150
+set leaf_loads [dict create]
+set parent_leaves [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getBTermCount] > 0} continue
   set driver ""
@@ -209,52 +299,94 @@ foreach net [$block getNets] {
   if {![string match clkbuf_* [$buffer getName]]} continue
   lassign [$driver getAvgXY] found x y
   lassign [leaf_span [concat $loads [list [list $driver $x $y]]]] width height
-  if {$width + $height > $leaf_split_span} {
-    lappend leaves $net
+  dict set leaf_loads $net [list $buffer $loads [expr {$width + $height > $leaf_split_span}]]
+  dict lappend parent_leaves [[$buffer findITerm A] getNet] $net
+}
+set regrouped_trees 0
+set regrouped_leaves 0
+dict for {parent nets} $parent_leaves {
+  set wide 0
+  set registers {}
+  set buffers {}
+  foreach net $nets {
+    lassign [dict get $leaf_loads $net] buffer loads leaf_wide
+    set wide [expr {$wide || $leaf_wide}]
+    set registers [concat $registers $loads]
+    lappend buffers [list $buffer $net]
+  }
+  if {!$wide} continue
+  if {[llength $registers] <= $leaf_tree_limit} {
+    set groups [leaf_groups $registers $leaf_group_span $leaf_group_loads]
+    leaf_assign $parent $buffers [leaf_groups_at_least $groups [llength $buffers]]
+    incr regrouped_trees
+  } else {
+    foreach net $nets {
+      lassign [dict get $leaf_loads $net] buffer loads leaf_wide
+      if {!$leaf_wide} continue
+      leaf_assign $parent [list [list $buffer $net]] [leaf_groups $loads $leaf_group_span $leaf_group_loads]
+      incr regrouped_leaves
+    }
   }
 }
-set leaf_copies 0
-foreach net $leaves {
-  set driver ""
-  set loads {}
+puts "cts: $regrouped_trees trees and $regrouped_leaves single leaves regrouped, $leaf_copies leaf buffers added"
+
+# Delay the gated trees that arrive early
+# Sign-off holds every register that meets a port within 53.6 ps of the
+# registers' mean clock arrival at SS. On run 007 the gated trees arrived up
+# to 56 ps early there. A gated tree whose registers arrive on average more
+# than 20 ps before the mean of all clk registers (estimated, SS) gets a
+# BUFx24 after its gate. On run 007's tree with the regrouping above this
+# delayed 16 trees and narrowed the estimated arrivals from 44 ps early and
+# 39 ps late to 28 ps early and 34 ps late.
+proc gated_sinks {net} {
+  set found {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      set found [concat $found [gated_sinks [$output getNet]]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found "[$inst getName]/CLK"
     }
   }
-  set buffer [$driver getInst]
-  set master [$buffer getMaster]
-  set parent [[$buffer findITerm A] getNet]
-  set index 0
-  foreach group [leaf_groups $loads $leaf_group_span $leaf_group_loads] {
-    if {$index == 0} {
-      set group_buffer $buffer
-    } else {
-      set group_buffer [odb::dbInst_create $block $master [$buffer getName]_group$index]
-      set group_net [odb::dbNet_create $block [$net getName]_group$index]
-      $group_net setSigType CLOCK
-      [$group_buffer findITerm A] connect $parent
-      [$group_buffer findITerm Y] connect $group_net
-      foreach item $group {
-        set iterm [lindex $item 0]
-        $iterm disconnect
-        $iterm connect $group_net
-      }
-      incr leaf_copies
-    }
-    set xs [lmap item $group {lindex $item 1}]
-    set ys [lmap item $group {lindex $item 2}]
-    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 - [$master getWidth] / 2.0)}]
-    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 - [$master getHeight] / 2.0)}]
-    $group_buffer setLocation $x $y
-    $group_buffer setPlacementStatus PLACED
-    incr index
-  }
+  return $found
 }
-puts "cts: [llength $leaves] clock leaves over 45 um regrouped, $leaf_copies leaf buffers added"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clk_mean [report_clk_arrivals "regrouped"]
+set delay_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set delayed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set arrivals {}
+  foreach name [gated_sinks $gated] {
+    set arrival [clk_register_arrival [get_pins $name]]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} continue
+  set tree_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  if {$tree_mean >= $clk_mean - 20} continue
+  set buffer [odb::dbInst_create $block $delay_master [$inst getName]_delay]
+  set net [odb::dbNet_create $block [$gated getName]_delay]
+  $net setSigType CLOCK
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr delayed
+  puts [format "cts: %s delayed, %d registers at %.1f ps on average" [$inst getName] [llength $arrivals] $tree_mean]
+}
+puts "cts: $delayed gated trees delayed"
 
 # Order the scan chains by clock leaf
 source flow/scan_restitch.tcl
@@ -269,6 +401,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $reports/cts_latency.rpt
 report_clock_slew "after the tree"
+report_clk_arrivals "after the tree"
 report_corners "after the tree"
 write_db $flow_build/5_1_tree.odb
 

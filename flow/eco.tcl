@@ -235,7 +235,41 @@ set removed_cells [expr {[dict size $instances_before] + $new_cells - [llength [
 puts "eco: $new_cells cells added, $changed_cells resized or moved, $swapped_cells swapped in place, $removed_cells removed"
 
 # Tear up the wires of changed nets
-set torn 0
+# A net counts as changed when its pins change, when it reaches a new,
+# moved or resized cell, or when its M1 or M2 wires cross such a cell, whose
+# pins they would otherwise block once every other net is held below.
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set changed_boxes {}
+dict for {name flag} $changed_instances {
+  set box [[$block findInst $name] getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc crosses_changed_cell {wire} {
+  global path_iterator path path_shape changed_boxes
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} continue
+      if {[[$shape getTechLayer] getName] ni {M1 M2}} continue
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      foreach box $changed_boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set torn {}
+set crossing 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
   set name [$net getName]
@@ -245,12 +279,22 @@ foreach net [$block getNets] {
       set changed 1
     }
   }
+  if {!$changed && [crosses_changed_cell [$net getWire]]} {
+    set changed 1
+    incr crossing
+  }
   if {$changed} {
     odb::dbWire_destroy [$net getWire]
-    incr torn
+    lappend torn $name
   }
 }
-puts "eco: $torn nets torn up"
+set torn_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    dict set torn_nets [$net getName] 1
+  }
+}
+puts "eco: [llength $torn] nets torn up, $crossing of them for wires across changed cells"
 step_done "tear-up"
 
 # Route the changed nets globally
@@ -263,6 +307,56 @@ foreach net [$block getNets] {
 }
 puts "eco: $unrouted nets left for the detailed router"
 step_done "incremental global route"
+
+# Hold every other net as special wires
+# The router rewrites every wire of a regular net and moves the neighbours of
+# the nets that it routes, which on run 007 became a pass over the whole die
+# that added 205 markers in its first 30% for 12 changed nets. Each held net
+# gets its wires copied as special wires, which the router reads as fixed
+# shapes, and its own wire is detached until the route is written. Its pins
+# lose their stored access points, which the router's own pin access pass
+# would otherwise replace and then fail to write back.
+set held {}
+set boxes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $torn_nets [$net getName]]} continue
+  $net clearGuides
+  foreach iterm [$net getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  set wire [$net getWire]
+  set swire NULL
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        } else {
+          set x1 [$shape xMin]
+          set y1 [$shape yMin]
+          set x2 [$shape xMax]
+          set y2 [$shape yMax]
+          set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : 2}]
+          odb::dbSBox_create $swire [$shape getTechLayer] $x1 $y1 $x2 $y2 STRIPE $direction
+        }
+        incr boxes
+      }
+    }
+    odb::dbWire_detach $wire
+  }
+  $net setSpecial
+  lappend held $net $wire $swire
+}
+puts "eco: [expr {[llength $held] / 3}] nets held with $boxes shapes"
+step_done "holding"
 
 # Cap the router's passes for a trial
 # FLOW_ECO_ROUTE_PASSES counts passes, and -droute_end_iter takes the index
@@ -293,6 +387,20 @@ for {set attempt 1} {1} {incr attempt} {
       error "eco: DRT-1231 names $pin, which has no net"
     }
     set net [$iterm getNet]
+    # A held net is let go: its detached wire and its special copy are
+    # dropped, and it is routed with the changed nets
+    set index [lsearch -exact $held $net]
+    if {$index >= 0} {
+      lassign [lrange $held $index [expr {$index + 2}]] held_net wire swire
+      if {$swire ne "NULL"} {
+        odb::dbSWire_destroy $swire
+      }
+      $net clearSpecial
+      if {$wire ne "NULL"} {
+        odb::dbWire_attach $wire $net
+      }
+      set held [lreplace $held $index [expr {$index + 2}]]
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -300,6 +408,17 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 unset route_log
+
+# Give the held nets back their own wires
+foreach {net wire swire} $held {
+  if {$swire ne "NULL"} {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {$wire ne "NULL"} {
+    odb::dbWire_attach $wire $net
+  }
+}
 
 # Count the router's markers in its report
 set markers 0

@@ -33,10 +33,10 @@ global-route: shift-hold
 
 # Detailed route on M2 to M7 and fill
 # ROUTE_PASSES caps the router for a trial route, which keeps its markers.
-# ROUTE_THREADS gives this stage alone more threads: 12 by default, which
-# took run 007's route to 2 h 19 min at 30 GB, where 8 would take about 3 h.
+# ROUTE_THREADS gives this stage alone more threads: 14 by default. Run 007
+# routed in 2 h 19 min on 12 threads at a 30 GB peak.
 ROUTE_PASSES ?=
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
 detail-route: global-route
 	@$(FLOW_STAGE) detail-route "$(FLOW_BUILD)/global-route.stamp flow/detail_route.tcl $(ROUTE_TCL)" \
 	  "$(FLOW_BUILD)/5_3_route.odb" env FLOW_ROUTE_PASSES=$(ROUTE_PASSES) FLOW_THREADS=$(ROUTE_THREADS) \
