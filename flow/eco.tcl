@@ -26,6 +26,22 @@ if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
   exit
 }
 
+# Check a written database with the router's own check, in a session of its own
+# In the session that routed, the check reads the router's own copy of the
+# block, in which the held nets were fixed special shapes, and on run 007's
+# route it found nothing where a fresh session found 12 markers.
+if {[info exists ::env(FLOW_ECO_CHECK)]} {
+  read_db $::env(FLOW_ECO_CHECK)
+  set index 0
+  foreach box $::env(FLOW_ECO_CHECK_BOXES) {
+    drt::check_drc -box $box -output_file $::env(FLOW_ECO_CHECK_PREFIX)_$index.rpt \
+      -marker_name eco_check_$index
+    incr index
+  }
+  puts "eco: checked $index areas of $::env(FLOW_ECO_CHECK)"
+  exit
+}
+
 # Read the slow and fast corners
 suppress_message STA 1212
 define_corners slow fast
@@ -315,120 +331,241 @@ step_done "incremental global route"
 # gets its wires copied as special wires, which the router reads as fixed
 # shapes, and its own wire is detached until the route is written. Its pins
 # lose their stored access points, which the router's own pin access pass
-# would otherwise replace and then fail to write back.
+# would otherwise replace and then fail to write back, and its guides, so
+# that the router leaves it alone.
 set held {}
-set boxes 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $torn_nets [$net getName]]} continue
-  $net clearGuides
-  foreach iterm [$net getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-  set wire [$net getWire]
-  set swire NULL
-  if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net ROUTED]
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via $x $y STRIPE
-        } else {
-          set x1 [$shape xMin]
-          set y1 [$shape yMin]
-          set x2 [$shape xMax]
-          set y2 [$shape yMax]
-          set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : 2}]
-          odb::dbSBox_create $swire [$shape getTechLayer] $x1 $y1 $x2 $y2 STRIPE $direction
-        }
-        incr boxes
-      }
+proc hold_others {route_nets} {
+  global block held path_iterator path path_shape
+  set held {}
+  set boxes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $route_nets [$net getName]]} continue
+    $net clearGuides
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
     }
-    odb::dbWire_detach $wire
+    set wire [$net getWire]
+    set swire NULL
+    if {$wire ne "NULL"} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      $path_iterator begin $wire
+      while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            odb::dbSBox_create $swire $via $x $y STRIPE
+          } else {
+            set x1 [$shape xMin]
+            set y1 [$shape yMin]
+            set x2 [$shape xMax]
+            set y2 [$shape yMax]
+            set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : 2}]
+            odb::dbSBox_create $swire [$shape getTechLayer] $x1 $y1 $x2 $y2 STRIPE $direction
+          }
+          incr boxes
+        }
+      }
+      odb::dbWire_detach $wire
+    }
+    $net setSpecial
+    lappend held $net $wire $swire
   }
-  $net setSpecial
-  lappend held $net $wire $swire
+  puts "eco: [expr {[llength $held] / 3}] nets held with $boxes shapes"
 }
-puts "eco: [expr {[llength $held] / 3}] nets held with $boxes shapes"
-step_done "holding"
+
+# Give a held net back its own wire, or every held net
+proc release_held {{only ""}} {
+  global held
+  set kept {}
+  foreach {net wire swire} $held {
+    if {$only ne "" && $net ne $only} {
+      lappend kept $net $wire $swire
+      continue
+    }
+    if {$swire ne "NULL"} {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+      odb::dbWire_attach $wire $net
+    }
+  }
+  set held $kept
+}
 
 # Cap the router's passes for a trial
 # FLOW_ECO_ROUTE_PASSES counts passes, and -droute_end_iter takes the index
 # of the last one, counted from 0.
-set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
 set route_passes [expr {[info exists ::env(FLOW_ECO_ROUTE_PASSES)] ? $::env(FLOW_ECO_ROUTE_PASSES) : ""}]
 if {$route_passes ne ""} {
   if {![string is integer -strict $route_passes] || $route_passes < 1} {
     error "eco: FLOW_ECO_ROUTE_PASSES must be a whole number of passes, not '$route_passes'"
   }
-  lappend route_args -droute_end_iter [expr {$route_passes - 1}]
   puts "eco: trial route capped at $route_passes passes"
 }
 
-# Route the torn nets in detail
-# On a routed block the router can stop with DRT-1231 at a pin of a net
-# that the repair never touched. That net loses its wires too and the
-# router runs again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) } $route_log]
-  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
-    error $message
+# Route the given nets in detail with every other net held
+# The first round routes on the guides of the incremental global route. A
+# later round routes nets that the router's check found at fault, whose
+# guides went when they were held, so it routes them globally first, and the
+# held nets, being special, are left out of that. On a routed block the
+# router can stop with DRT-1231 at a pin of a net that the repair never
+# touched: that net is let go, loses its wires and is routed too.
+proc route_round {round route_nets global} {
+  global block reports route_passes
+  hold_others $route_nets
+  set route_args [list -output_drc $reports/eco_drc_$round.rpt -drc_report_iter_step 10 -verbose 1]
+  if {$route_passes ne ""} {
+    lappend route_args -droute_end_iter [expr {$route_passes - 1}]
   }
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: DRT-1231 names $pin, which has no net"
+  for {set attempt 1} {1} {incr attempt} {
+    if {$global} {
+      global_route -verbose
     }
-    set net [$iterm getNet]
-    # A held net is let go: its detached wire and its special copy are
-    # dropped, and it is routed with the changed nets
-    set index [lsearch -exact $held $net]
-    if {$index >= 0} {
-      lassign [lrange $held $index [expr {$index + 2}]] held_net wire swire
-      if {$swire ne "NULL"} {
-        odb::dbSWire_destroy $swire
-      }
-      $net clearSpecial
-      if {$wire ne "NULL"} {
-        odb::dbWire_attach $wire $net
-      }
-      set held [lreplace $held $index [expr {$index + 2}]]
+    if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) } $route_log]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
+      release_held
+      error $message
     }
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        release_held
+        error "eco: DRT-1231 names $pin, which has no net"
+      }
+      set net [$iterm getNet]
+      release_held $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: DRT-1231 at $pin, wires of [$net getName] torn up"
+    }
+    set global 1
+  }
+  release_held
+  set markers 0
+  set report [open $reports/eco_drc_$round.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $report
+  puts "eco: round $round routed [dict size $route_nets] nets, $markers router markers"
+  return $markers
+}
+
+# Check the routed nets against every neighbour
+# Against held nets the router reads fixed special shapes, and on run 007's
+# route it left end-of-line and corner spacing faults on M4 between four
+# rerouted nets and their neighbours that it did not report, while
+# sign-off's check found them. The router's own check runs on each cluster
+# of the routed nets' pin boxes, widened by 3 um, with every net regular
+# again, on the database written for it and read in a session of its own. A
+# marker that names a routed net puts all its nets into the next round.
+proc check_round {round route_nets} {
+  global block reports
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {3 * $dbu}]
+  set boxes {}
+  dict for {name flag} $route_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getTermCount] < 2} continue
+    set box [$net getTermBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  # Merge overlapping boxes
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set index 0
+      set joined 0
+      foreach other $result {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$x1 <= $ox2 && $x2 >= $ox1 && $y1 <= $oy2 && $y2 >= $oy1} {
+          lset result $index [list [expr {min($x1, $ox1)}] [expr {min($y1, $oy1)}] \
+            [expr {max($x2, $ox2)}] [expr {max($y2, $oy2)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+        incr index
+      }
+      if {!$joined} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  set faulty [dict create]
+  set found 0
+  set database $::flow_build/5_4_eco_check.odb
+  write_db $database
+  exec env FLOW_ECO_CHECK=$database FLOW_ECO_CHECK_BOXES=$boxes \
+    FLOW_ECO_CHECK_PREFIX=$reports/eco_check_$round \
+    openroad -exit -no_init -threads $::flow_threads [info script] >@ stdout 2>@ stderr
+  file delete $database
+  set index 0
+  foreach box $boxes {
+    set file $reports/eco_check_${round}_$index.rpt
+    set report [open $file]
+    set text [read $report]
+    close $report
+    foreach line [split $text \n] {
+      if {![string match "srcs:*" [string trim $line]]} continue
+      set names [regexp -all -inline {net:(\S+)} $line]
+      set names [lmap {match name} $names {set name}]
+      set touched 0
+      foreach name $names {
+        if {[dict exists $route_nets $name]} {
+          set touched 1
+        }
+      }
+      if {$touched} {
+        incr found
+        foreach name $names {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+            dict set faulty $name 1
+          }
+        }
+      }
+    }
+    incr index
+  }
+  puts "eco: check $round over [llength $boxes] areas, $found markers on routed nets, [dict size $faulty] nets to route again"
+  return $faulty
+}
+
+# Route, check, and route again what the check finds, three rounds at most
+set route_nets $torn_nets
+set markers [route_round 1 $route_nets 0]
+for {set round 1} {1} {incr round} {
+  set faulty [check_round $round $route_nets]
+  if {[dict size $faulty] == 0} break
+  if {$round == 3} {
+    puts "eco: the router's check still finds faults on the routed nets after three rounds, see $reports/eco_check_${round}_*.rpt"
+    break
+  }
+  dict for {name flag} $faulty {
+    set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "eco: DRT-1231 at $pin, wires of [$net getName] torn up"
   }
+  set route_nets $faulty
+  set markers [route_round [expr {$round + 1}] $route_nets 1]
 }
-unset route_log
-
-# Give the held nets back their own wires
-foreach {net wire swire} $held {
-  if {$swire ne "NULL"} {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  if {$wire ne "NULL"} {
-    odb::dbWire_attach $wire $net
-  }
-}
-
-# Count the router's markers in its report
-set markers 0
-set report [open $reports/eco_drc.rpt]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $report
 puts "eco: $markers markers after detailed routing"
 step_done "detailed route"
 
@@ -461,5 +598,5 @@ if {$markers == 0} {
 } elseif {$route_passes ne ""} {
   puts "eco: trial route written with $markers markers, every net routed"
 } else {
-  error "eco: $markers routing markers remain, see $reports/eco_drc.rpt"
+  error "eco: $markers routing markers remain, see $reports/eco_drc_*.rpt"
 }
