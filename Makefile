@@ -37,13 +37,19 @@ ci:
 	$(MAKE) check-floorplan-selftest FLOW_CHECK_DB=build/flow/4_global_place.odb
 
 # Whole sign-off: both revisions to GDS, the command on each, then the own scripts
-# A1 is the metal-only ECO on A0's final database. Every step runs even when an
-# earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv.
+# A1 is the metal-only ECO on A0's final database. Once A0's final stage is
+# done, three branches run side by side, each with its log in
+# build/signoff_logs: A0's sign-off; A0's own scripts; and A1's sources,
+# synthesis and ECO, then its sign-off and own scripts. One after the other
+# they took about two hours after run 007's route. Every step runs even when
+# an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
+# writes A0's figures to runs/signoff.csv (A1_SIGNOFF_ARGS for A1's).
 SIGNOFF_DB := build/flow/6_final.odb
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
+A1_SIGNOFF_ARGS ?=
 A1_CONFIG := signoff/biu_a1.toml
+SIGNOFF_LOGS := build/signoff_logs
 
 # Netlist of the stitched database, for the four-state check
 build/flow/4_2_scan.v: build/flow/4_2_scan.odb
@@ -64,21 +70,38 @@ a1: final
 	$(MAKE) a1-synth
 	$(MAKE) a1-eco
 
-signoff: final a1
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	SCAN_SHIFT_BUILD=build/flow/scan_shift_final bash scripts/scan_shift.sh $(SIGNOFF_DB) build/flow/scan_chains_cts.txt \
-	  || status=1; \
-	$(MAKE) xcheck-netlists || status=1; \
-	FLOW_CHECK_DB=$(SIGNOFF_DB) $(FLOW_OPENROAD) scripts/check_spares.tcl || status=1; \
-	FLOW_CHECK_DB=$(SIGNOFF_DB) $(FLOW_OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(SIGNOFF) run $(A1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) a1-scan-shift || status=1; \
-	XCHECK_BUILD=build/a1/flow/xcheck_final bash scripts/xcheck.sh build/a1/flow/6_final.v || status=1; \
-	$(MAKE) layer-compare || status=1; \
-	$(MAKE) a1-count-spares || status=1; \
-	echo "make signoff: $$([ $$status = 0 ] && echo every step passed || echo some step failed, see above)"; \
-	exit $$status
+# One step of a branch: its output goes to the branch's log, and a failure
+# is remembered in the branch's status
+signoff_step = { echo "== $(1)"; $(2); } >> $(SIGNOFF_LOGS)/$(3).log 2>&1 \
+  && echo "make signoff: $(1): pass" >> $(SIGNOFF_LOGS)/$(3).status \
+  || echo "make signoff: $(1): FAIL" >> $(SIGNOFF_LOGS)/$(3).status
+
+signoff: final
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	@echo "make signoff: A0 sign-off, A0's own scripts and A1 run side by side, logs in $(SIGNOFF_LOGS)"
+	@( $(call signoff_step,signoff run $(CONFIG),$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),a0) ) & \
+	( $(call signoff_step,A0 scan shift,SCAN_SHIFT_BUILD=build/flow/scan_shift_final bash scripts/scan_shift.sh \
+	    $(SIGNOFF_DB) build/flow/scan_chains_cts.txt,a0_own); \
+	  $(call signoff_step,A0 four-state check,$(MAKE) --no-print-directory xcheck-netlists,a0_own); \
+	  $(call signoff_step,A0 spares,FLOW_CHECK_DB=$(SIGNOFF_DB) $(FLOW_OPENROAD) scripts/check_spares.tcl,a0_own); \
+	  $(call signoff_step,A0 floorplan,FLOW_CHECK_DB=$(SIGNOFF_DB) $(FLOW_OPENROAD) scripts/check_floorplan.tcl,a0_own) ) & \
+	( $(call signoff_step,A1 ECO,$(MAKE) --no-print-directory a1,a1); \
+	  $(call signoff_step,signoff run $(A1_CONFIG),$(SIGNOFF) run $(A1_CONFIG) -j $(SIGNOFF_JOBS) $(A1_SIGNOFF_ARGS),a1); \
+	  $(call signoff_step,A1 scan shift,$(MAKE) --no-print-directory a1-scan-shift,a1); \
+	  $(call signoff_step,A1 four-state check,XCHECK_BUILD=build/a1/flow/xcheck_final bash scripts/xcheck.sh \
+	    build/a1/flow/6_final.v,a1); \
+	  $(call signoff_step,layer compare,$(MAKE) --no-print-directory layer-compare,a1); \
+	  $(call signoff_step,A1 spare count,$(MAKE) --no-print-directory a1-count-spares,a1) ) & \
+	wait
+	@for branch in a0 a0_own a1; do \
+	  grep -hE '^(SIGNOFF|PASS|FAIL|OPEN|ERROR) |: (PASS|FAIL|MISS)|PASS$$|FAIL$$' $(SIGNOFF_LOGS)/$$branch.log | tail -n 60; \
+	done
+	@cat $(SIGNOFF_LOGS)/a0.status $(SIGNOFF_LOGS)/a0_own.status $(SIGNOFF_LOGS)/a1.status
+	@if cat $(SIGNOFF_LOGS)/*.status | grep -q ': FAIL$$'; then \
+	  echo "make signoff: some step failed, see above and $(SIGNOFF_LOGS)"; exit 1; \
+	else \
+	  echo "make signoff: every step passed"; \
+	fi
 
 -include flow/flow.mk
 -include flow/dft.mk

@@ -34,7 +34,9 @@ global-route: shift-hold
 # Detailed route on M2 to M7 and fill
 # ROUTE_PASSES caps the router for a trial route, which keeps its markers.
 # ROUTE_THREADS gives this stage alone more threads: 14 by default. Run 007
-# routed in 2 h 19 min on 12 threads at a 30 GB peak.
+# routed in 2 h 19 min on 12 threads at a 30 GB peak, and run 008's router
+# was killed by the kernel for want of memory at 26.4 GB with test builds
+# beside it, so the stage needs the machine's memory to itself.
 ROUTE_PASSES ?=
 ROUTE_THREADS ?= 14
 detail-route: global-route

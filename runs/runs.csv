@@ -10,3 +10,4 @@ run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,
 006-signoff,c80464f,sign-off (three-pass trial route),-42.1,-1653.5,8.1,0,3560,10287.9,74468
 007-route,693eb19,sign-off (clean route; final stage without the ECO),7.7,0.0,4.4,0,0,10640.9,78567
 007-density060,693eb19,global route (density 0.60),16.1,0.0,15.0,0,,,
+008-route,5fa5f97,global route (router killed for want of memory after pass 0),16.3,0.0,14.5,0,20226 after router pass 0,,

@@ -53,6 +53,13 @@ final stage ran on the route directly, without the ECO stage, and the whole
 signoff`, which now also builds A1). The record, `runs/007-route.rst`, gives
 the figures, and the misses stand in `signoff/pending`.
 
+Run 008 (`runs/008-signoff.rst`) rebuilt everything after global placement
+with regrouped clock leaves, delayed early gated trees and chained spares.
+On global-route estimates, which read run 007's clock misses within 0.3 ps
+of sign-off, its worst clock pin slew at TT is 45.0 ps with no pin over
+60 ps. Its detailed route was killed by the kernel for want of memory after
+the first pass, so the table above still gives run 007's sign-off figures.
+
 The RTL is frozen from commit bbebdf9 on, as the specification describes in
 section RTL freeze.
 
@@ -90,7 +97,7 @@ Other targets:
 | `make cts`, `make global-route`, `make detail-route`, `make final` | the clock trees, routing and the final database, netlist, SPEF and GDS |
 | `make final ROUTE_PASSES=3 ROUTE_THREADS=12` | a trial route: the router stops after `ROUTE_PASSES` passes, and the stage keeps the markers for sign-off to judge |
 | `make eco` | timing, slew and capacitance repair on the extracted, routed database, with the changed nets rerouted; the final stage reads its database |
-| `make signoff` | both revisions to GDS (A0, then the A1 ECO on A0's final database), `signoff run` on `signoff/biu.toml` and `signoff/biu_a1.toml`, then the scan shift simulation, the four-state check on the synthesized, stitched and final netlists, the spare check and the floorplan check on A0, and the scan shift, four-state check, base-layer compare and spare count on A1 (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | A0 to GDS, then three branches side by side, each logged in `build/signoff_logs`: `signoff run` on `signoff/biu.toml`; A0's scan shift simulation, four-state check on the synthesized, stitched and final netlists, spare check and floorplan check; and the A1 ECO on A0's final database, `signoff run` on `signoff/biu_a1.toml`, then A1's scan shift, four-state check, base-layer compare and spare count (`SIGNOFF_ARGS=--record` writes A0's figures to `runs/signoff.csv`). The router needs the machine's memory to itself |
 | `make a1-sources`, `make a1-bench` | the A1 RTL and testbench, patched from `eco/` into `build/a1/src`, and a run of its testbench |
 | `make a1-synth`, `make a1-eco` | synthesis of the A1 RTL, and the A1 metal-only ECO on A0's final database into `build/a1/flow` |
 | `make layer-compare`, `make a1-count-spares` | the XOR of every layer through M1 of the A0 and A1 GDS, and the spares that each A1 change uses |
