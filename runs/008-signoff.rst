@@ -218,6 +218,61 @@ The scan shift simulation passes through all eight chains of the same
 database (``scan_shift: PASS``; chains of 1,569 to 1,570 flops and one of
 74 on ``hclk``), with the chains ordered by the regrouped clock leaves.
 
+Trial route of one pass, and sign-off's timing checks on it
+-----------------------------------------------------------
+
+To see the new tree through sign-off's own extraction, the globally routed
+database was routed again in a build folder of its own with the router
+capped at one pass (``FLOW_ROUTE_PASSES=1``, 14 threads, the machine to
+itself: 47 minutes, fill included), and the final stage ran on that route
+directly. The route keeps the 20,226 markers of pass 0, so it is no
+candidate for sign-off, but every net has its wires::
+
+   route: trial route written with 20226 markers, every net routed
+   finish: slow setup WNS 22.6 ps, TNS 0.0 ps, hold WNS 1.3 ps, hold TNS 0.0 ps
+   finish: fast setup WNS 275.0 ps, TNS 0.0 ps, hold WNS -11.3 ps, hold TNS -72.7 ps
+   finish: 78963 cells, cell area 10760.8 um2, SLVT 2.8% (limit 32%)
+
+``signoff run -D flow=... --only clocks,electrical,slack`` on it:
+
+- ``clocks`` had not ended when this record was written; its result is not
+  part of this record.
+
+- ``electrical`` passed: no pin over a limit (the check fails only on the
+  pending row for run 007's slew pin, which has nothing under it here).
+- ``slack``: setup passes at SS; hold misses by 0.7 ps at FF at one
+  endpoint in both modes (``lsu_st_strb[7]`` into
+  ``u_lsu_in.slot_q[0][245]``). The flow's own figure on these wires is
+  -11.3 ps at FF. The full route and the ECO stage's hold repair (5 ps
+  margin) come between this database and a final one.
+
+A1 on the trial A0
+------------------
+
+The A1 ECO stage ran on the trial's final database, the first A0 with
+chained spares (``make a1-eco A1_A0_DB=... A1_FLOW=...``, 4 threads, 15
+minutes). The patch found both changes by structure and took 3 and 25
+spare cells (limit 30). It routed the 74 changed nets with every other
+net held, with no marker and every net wired::
+
+   a1_eco: change 1 uses 3 spare cells (limit 30): spare_42_inv_0 spare_43_inv_6 spare_43_oai21_2
+   a1_eco: change 2 uses 25 spare cells (limit 30): spare_01_flop ...
+   a1_eco: 272 A0 V1 vias recorded on 272 pins of the changed nets
+   a1_eco: 0 router markers on the changed nets, 0 changed nets without wires
+
+Its own via comparison then stopped it: on 144 of the 272 pins the router
+put the V1 via at another place along the pin than A0 had, 36 to 144
+database units (36 to 144 nm) away, for example::
+
+   a1_eco: u_regs._1174_/A new V1 via VIA12 22005 22221, A0 had VIA12 22005 22257
+   Error: a1_eco.tcl, 752 a1_eco: 144 pins have V1 vias that differ from A0
+
+A moved V1 via moves its M1 pad, which a metal-only change must not, so
+the check is right to stop. The stage gives the pins A0's access points
+before the route, but the router's own pin access pass chose others for
+these pins. The layer compare, spare count and ``frozen`` did not run, as
+there was no A1 database.
+
 Not checked
 -----------
 
@@ -225,8 +280,8 @@ Not checked
   clock figures above are estimates at global route.
 - The ECO stage's second and third rounds ran only in a test on run 007's
   ECO database (one round, 7 nets), not inside a whole stage.
-- A1 did not run: it needs a routed A0 with chained spares, and run 008 is
-  the first A0 placed with them.
+- A1 ran only on the trial A0 and stopped at its own via check, so no A1
+  database, layer compare or A1 sign-off exists for run 008.
 - ``make signoff`` now runs A0's sign-off, A0's own scripts and A1 side by
   side; the new recipe ran only on stand-in commands that pass and fail, not
   on a database.
