@@ -235,8 +235,15 @@ candidate for sign-off, but every net has its wires::
 
 ``signoff run -D flow=... --only clocks,electrical,slack`` on it:
 
-- ``clocks`` had not ended when this record was written; its result is not
-  part of this record.
+- ``clocks``: every item passed. Clock slew at TT is 37.4 ps against 60 ps
+  (worst at ``spare_32_flop/CLK``, no pin over; run 007: 118.2 ps at 425
+  pins), and port skew at SS is 46.1 ps against 53.6 ps
+  (``u_bresp.slot_busy[2]`` at 395.9 ps against a mean of 349.8 ps, no
+  register over; run 007: 55.6 ps at 2). The check fails only on the
+  pending row for run 007's miss, which has nothing under it here::
+
+     FAIL  clocks       16 of 17 items passed, 1453 s
+             fail pending/*: nothing fails under the pending row biu:clocks: remove the row
 
 - ``electrical`` passed: no pin over a limit (the check fails only on the
   pending row for run 007's slew pin, which has nothing under it here).

@@ -59,8 +59,9 @@ On global-route estimates, which read run 007's clock misses within 0.3 ps
 of sign-off, its worst clock pin slew at TT is 45.0 ps with no pin over
 60 ps. Its detailed route was killed by the kernel for want of memory after
 the first pass, so the table above still gives run 007's sign-off figures.
-On a one-pass trial route of the same database, sign-off's `electrical`
-found no pin over a limit and setup passed, with hold 0.7 ps short at one
+On a one-pass trial route of the same database, sign-off's `clocks` passed
+(clock slew 37.4 ps at TT, port skew 46.1 ps at SS), `electrical` found no
+pin over a limit and setup passed, with hold 0.7 ps short at one
 endpoint at FF, and the A1 ECO routed its changes clean but moved the V1
 via of 144 pins, which its own check stops.
 
