@@ -676,6 +676,162 @@ puts "a1_eco: [expr {[llength $held] / 3}] nets held with $boxes shapes"
 # pass replaced. Their wires and vias are not affected.
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 global_route -verbose
+
+# Fence each changed pin's V1 to the position of A0's via
+# The router's pin access chooses its own position along a pin: on run 008's
+# trial it put the V1 via 36 to 144 nm from A0's on 144 of 272 pins, which
+# moves the M1 pad under it. Each changed pin's M1 shapes are covered with V1
+# obstructions, less a window around A0's cut that leaves exactly the cut
+# spacing, so a cut anywhere on the pin but at A0's place breaks spacing to a
+# fence. Pin access is computed once for each class of like instances (master,
+# orientation, offset to the tracks), so fences drawn in the block were not
+# seen by it: the router then shorted 59 cuts to them. Each fenced instance
+# therefore gets a copy of its master, read from a LEF written here, with the
+# fences as V1 obstructions of the copy. After the route the instances get
+# their masters back and the copies' library is removed.
+set v1 [[[ord::get_db] getTech] findLayer V1]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set cut_reach [expr {[$v1 getWidth] / 2 + [$v1 getSpacing]}]
+# Cut a rectangle {x1 y1 x2 y2} out of a list of rectangles
+proc rect_minus {rects hole} {
+  lassign $hole hx1 hy1 hx2 hy2
+  set pieces {}
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    if {$hx1 >= $x2 || $hx2 <= $x1 || $hy1 >= $y2 || $hy2 <= $y1} {
+      lappend pieces $rect
+      continue
+    }
+    if {$hy1 > $y1} { lappend pieces [list $x1 $y1 $x2 $hy1] }
+    if {$hy2 < $y2} { lappend pieces [list $x1 $hy2 $x2 $y2] }
+    set by1 [expr {max($y1, $hy1)}]
+    set by2 [expr {min($y2, $hy2)}]
+    if {$hx1 > $x1} { lappend pieces [list $x1 $by1 $hx1 $by2] }
+    if {$hx2 < $x2} { lappend pieces [list $hx2 $by1 $x2 $by2] }
+  }
+  return $pieces
+}
+# Map a rectangle from the block into an instance's master
+# The kit's cells have their origin at the lower left corner.
+proc to_master {inst rect} {
+  set box [$inst getBBox]
+  lassign $rect x1 y1 x2 y2
+  switch [$inst getOrient] {
+    R0 { set xs [list [expr {$x1 - [$box xMin]}] [expr {$x2 - [$box xMin]}]]
+         set ys [list [expr {$y1 - [$box yMin]}] [expr {$y2 - [$box yMin]}]] }
+    MX { set xs [list [expr {$x1 - [$box xMin]}] [expr {$x2 - [$box xMin]}]]
+         set ys [list [expr {[$box yMax] - $y1}] [expr {[$box yMax] - $y2}]] }
+    MY { set xs [list [expr {[$box xMax] - $x1}] [expr {[$box xMax] - $x2}]]
+         set ys [list [expr {$y1 - [$box yMin]}] [expr {$y2 - [$box yMin]}]] }
+    R180 { set xs [list [expr {[$box xMax] - $x1}] [expr {[$box xMax] - $x2}]]
+           set ys [list [expr {[$box yMax] - $y1}] [expr {[$box yMax] - $y2}]] }
+    default { error "a1_eco: [$inst getName] has orientation [$inst getOrient], which the fences do not map" }
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+proc um {value} {
+  global dbu
+  format %.4f [expr {double($value) / $dbu}]
+}
+# LEF text of a copy of a master with V1 obstructions added
+proc fenced_master_lef {master name fences} {
+  set lef "MACRO $name\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n"
+  append lef "  SIZE [um [$master getWidth]] BY [um [$master getHeight]] ;\n"
+  set symmetry {}
+  if {[$master getSymmetryX]} { lappend symmetry X }
+  if {[$master getSymmetryY]} { lappend symmetry Y }
+  if {[$master getSymmetryR90]} { lappend symmetry R90 }
+  if {$symmetry ne {}} { append lef "  SYMMETRY [join $symmetry] ;\n" }
+  append lef "  SITE [[$master getSite] getName] ;\n"
+  foreach mterm [$master getMTerms] {
+    append lef "  PIN [$mterm getName]\n    DIRECTION [$mterm getIoType] ;\n    USE [$mterm getSigType] ;\n"
+    foreach mpin [$mterm getMPins] {
+      append lef "    PORT\n"
+      foreach box [$mpin getGeometry] {
+        append lef "      LAYER [[$box getTechLayer] getName] ;\n"
+        append lef "        RECT [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] ;\n"
+      }
+      append lef "    END\n"
+    }
+    append lef "  END [$mterm getName]\n"
+  }
+  append lef "  OBS\n"
+  foreach box [$master getObstructions] {
+    append lef "    LAYER [[$box getTechLayer] getName] ;\n"
+    append lef "      RECT [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] ;\n"
+  }
+  foreach fence $fences {
+    lassign $fence x1 y1 x2 y2
+    append lef "    LAYER V1 ;\n      RECT [um $x1] [um $y1] [um $x2] [um $y2] ;\n"
+  }
+  append lef "  END\nEND $name\n"
+}
+set inst_fences [dict create]
+set fence_count 0
+set fenced_pins 0
+foreach name $changed_names {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set key [pin_name $iterm]
+    if {![dict exists $a0_vias $key]} continue
+    set inst [$iterm getInst]
+    set holes [lmap via [dict get $a0_vias $key] {
+      lassign $via via_name x y
+      list [expr {$x - $cut_reach}] [expr {$y - $cut_reach}] [expr {$x + $cut_reach}] [expr {$y + $cut_reach}]
+    }]
+    # The mapping must give back the master's own pin shapes
+    set master_boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $m1} {
+          lappend master_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {$layer ne $m1} continue
+      set pin_rect [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      if {[to_master $inst $pin_rect] ni $master_boxes} {
+        error "a1_eco: $key shape $pin_rect maps to [to_master $inst $pin_rect], which is no M1 shape of its master"
+      }
+      set pieces [list $pin_rect]
+      foreach hole $holes {
+        set pieces [rect_minus $pieces $hole]
+      }
+      foreach piece $pieces {
+        dict lappend inst_fences [$inst getName] [to_master $inst $piece]
+        incr fence_count
+      }
+    }
+    incr fenced_pins
+  }
+}
+set fence_lef $a1_build/a1_fenced_masters.lef
+set lef_file [open $fence_lef w]
+puts $lef_file "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+set fenced_insts {}
+set copy_index 0
+dict for {inst_name fences} $inst_fences {
+  set inst [$block findInst $inst_name]
+  set master [$inst getMaster]
+  set copy_name "[$master getName]_a1fence_$copy_index"
+  incr copy_index
+  puts $lef_file [fenced_master_lef $master $copy_name $fences]
+  lappend fenced_insts $inst $master $copy_name [$inst isDoNotTouch]
+}
+puts $lef_file "END LIBRARY"
+close $lef_file
+read_lef -library $fence_lef
+set fence_lib ""
+foreach {inst master copy_name dont_touch} $fenced_insts {
+  set copy [[ord::get_db] findMaster $copy_name]
+  set fence_lib [$copy getLib]
+  $inst setDoNotTouch 0
+  if {![$inst swapMaster $copy]} {
+    error "a1_eco: [$inst getName] does not take the fenced copy $copy_name"
+  }
+}
+puts "a1_eco: $fence_count V1 fences keep $fenced_pins changed pins on [dict size $inst_fences] instances to A0's via positions"
 # Pin access is set as in A0's detailed route, so that the router can pick
 # A0's access points and reuse every V1 via recorded above.
 set route_args [list -output_drc $reports/a1_route_drc.rpt -verbose 1]
@@ -684,6 +840,15 @@ if {[info exists ::env(A1_ROUTE_PASSES)] && $::env(A1_ROUTE_PASSES) ne ""} {
   puts "a1_eco: router capped at $::env(A1_ROUTE_PASSES) passes"
 }
 detailed_route {*}$route_args
+foreach {inst master copy_name dont_touch} $fenced_insts {
+  if {![$inst swapMaster $master]} {
+    error "a1_eco: [$inst getName] does not take back [$master getName]"
+  }
+  $inst setDoNotTouch $dont_touch
+}
+if {$fence_lib ne ""} {
+  odb::dbLib_destroy $fence_lib
+}
 
 # Give the held nets back their own wires
 foreach {net wire swire} $held {
