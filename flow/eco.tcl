@@ -32,13 +32,13 @@ if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
 # route it found nothing where a fresh session found 12 markers.
 if {[info exists ::env(FLOW_ECO_CHECK)]} {
   read_db $::env(FLOW_ECO_CHECK)
-  set index 0
-  foreach box $::env(FLOW_ECO_CHECK_BOXES) {
-    drt::check_drc -box $box -output_file $::env(FLOW_ECO_CHECK_PREFIX)_$index.rpt \
-      -marker_name eco_check_$index
-    incr index
-  }
-  puts "eco: checked $index areas of $::env(FLOW_ECO_CHECK)"
+  # One check over one box: each call of the check reads the whole block
+  # into the router again without freeing the last copy, so on run 009's
+  # route a second area took the session to 36.7 GB and the kernel killed
+  # it.
+  drt::check_drc -box $::env(FLOW_ECO_CHECK_BOX) -output_file $::env(FLOW_ECO_CHECK_REPORT) \
+    -marker_name eco_check
+  puts "eco: checked the box $::env(FLOW_ECO_CHECK_BOX) of $::env(FLOW_ECO_CHECK)"
   exit
 }
 
@@ -511,39 +511,82 @@ proc check_round {round route_nets} {
   set found 0
   set database $::flow_build/5_4_eco_check.odb
   write_db $database
-  exec env FLOW_ECO_CHECK=$database FLOW_ECO_CHECK_BOXES=$boxes \
-    FLOW_ECO_CHECK_PREFIX=$reports/eco_check_$round \
-    openroad -exit -no_init -threads $::flow_threads [info script] >@ stdout 2>@ stderr
-  file delete $database
-  set index 0
-  foreach box $boxes {
-    set file $reports/eco_check_${round}_$index.rpt
-    set report [open $file]
-    set text [read $report]
-    close $report
-    foreach line [split $text \n] {
-      if {![string match "srcs:*" [string trim $line]]} continue
-      set names [regexp -all -inline {net:(\S+)} $line]
-      set names [lmap {match name} $names {set name}]
-      set touched 0
-      foreach name $names {
-        if {[dict exists $route_nets $name]} {
-          set touched 1
+  # Each session of the check runs it once (see above). The check of the
+  # whole block took a session past 44 GB on run 009's route, so the block is
+  # cut into six tiles, and each tile that meets an area is checked in a
+  # session of its own over the box round the areas' parts inside it. Every
+  # marker that touches a routed net counts, wherever it lies.
+  set die [$block getDieArea]
+  set columns 3
+  set rows 2
+  set tile_width [expr {([$die xMax] - [$die xMin] + $columns - 1) / $columns}]
+  set tile_height [expr {([$die yMax] - [$die yMin] + $rows - 1) / $rows}]
+  set files {}
+  set checked 0
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set tx1 [expr {[$die xMin] + $column * $tile_width}]
+      set ty1 [expr {[$die yMin] + $row * $tile_height}]
+      set tx2 [expr {min([$die xMax], $tx1 + $tile_width)}]
+      set ty2 [expr {min([$die yMax], $ty1 + $tile_height)}]
+      set union {}
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set x1 [expr {max($x1, $tx1)}]
+        set y1 [expr {max($y1, $ty1)}]
+        set x2 [expr {min($x2, $tx2)}]
+        set y2 [expr {min($y2, $ty2)}]
+        if {$x1 >= $x2 || $y1 >= $y2} continue
+        if {$union eq {}} {
+          set union [list $x1 $y1 $x2 $y2]
+        } else {
+          lassign $union ux1 uy1 ux2 uy2
+          set union [list [expr {min($ux1, $x1)}] [expr {min($uy1, $y1)}] \
+            [expr {max($ux2, $x2)}] [expr {max($uy2, $y2)}]]
         }
       }
-      if {$touched} {
-        incr found
-        foreach name $names {
-          set net [$block findNet $name]
-          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
-            dict set faulty $name 1
-          }
+      if {$union eq {}} continue
+      set file $reports/eco_check_${round}_${column}_$row.rpt
+      file delete $file
+      exec env FLOW_ECO_CHECK=$database FLOW_ECO_CHECK_BOX=$union FLOW_ECO_CHECK_REPORT=$file \
+        openroad -exit -no_init -threads $::flow_threads [info script] >@ stdout 2>@ stderr
+      if {![file exists $file]} {
+        error "eco: the check of round $round wrote no report $file"
+      }
+      lappend files $file
+      incr checked
+      puts "eco: check $round over $union in tile $column $row"
+    }
+  }
+  file delete $database
+  puts "eco: check $round over [llength $boxes] areas in $checked tiles"
+  set text ""
+  foreach file $files {
+    set report [open $file]
+    append text [read $report] \n
+    close $report
+  }
+  foreach line [split $text \n] {
+    if {![string match "srcs:*" [string trim $line]]} continue
+    set names [regexp -all -inline {net:(\S+)} $line]
+    set names [lmap {match name} $names {set name}]
+    set touched 0
+    foreach name $names {
+      if {[dict exists $route_nets $name]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      incr found
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+          dict set faulty $name 1
         }
       }
     }
-    incr index
   }
-  puts "eco: check $round over [llength $boxes] areas, $found markers on routed nets, [dict size $faulty] nets to route again"
+  puts "eco: check $round: $found markers on routed nets, [dict size $faulty] nets to route again"
   return $faulty
 }
 
