@@ -566,10 +566,38 @@ proc check_round {round route_nets} {
     append text [read $report] \n
     close $report
   }
+  # A bare check also reports false markers at the edges of its own tiles,
+  # which are seven global routing cells wide from the block's origin: on
+  # run 009's clean route (0 markers from the router) a fresh check of one
+  # sixth of the block found 223 markers, every one within 42 nm of a tile
+  # edge. Markers within 50 nm of a tile edge are counted apart and left out.
+  set grid_x [[$block getGCellGrid] getGridX]
+  set tile_origin [expr {[lindex $grid_x 0] / double($dbu)}]
+  set tile_step [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0]) / double($dbu)}]
+  set edge_um 0.05
+  set at_edges 0
+  set srcs ""
   foreach line [split $text \n] {
-    if {![string match "srcs:*" [string trim $line]]} continue
-    set names [regexp -all -inline {net:(\S+)} $line]
+    set line [string trim $line]
+    if {[string match "srcs:*" $line]} {
+      set srcs $line
+      continue
+    }
+    if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x1 y1 x2 y2]} continue
+    set near 0
+    foreach {low high} [list $x1 $x2 $y1 $y2] {
+      set edge [expr {$tile_origin + round((($low + $high) / 2.0 - $tile_origin) / $tile_step) * $tile_step}]
+      if {$low - $edge_um <= $edge && $edge <= $high + $edge_um} {
+        set near 1
+      }
+    }
+    set names [regexp -all -inline {net:(\S+)} $srcs]
     set names [lmap {match name} $names {set name}]
+    set srcs ""
+    if {$near} {
+      incr at_edges
+      continue
+    }
     set touched 0
     foreach name $names {
       if {[dict exists $route_nets $name]} {
@@ -586,6 +614,7 @@ proc check_round {round route_nets} {
       }
     }
   }
+  puts "eco: check $round: $at_edges markers at the check's tile edges left out"
   puts "eco: check $round: $found markers on routed nets, [dict size $faulty] nets to route again"
   return $faulty
 }
