@@ -76,23 +76,29 @@ signoff_step = { echo "== $(1)"; $(2); } >> $(SIGNOFF_LOGS)/$(3).log 2>&1 \
   && echo "make signoff: $(1): pass" >> $(SIGNOFF_LOGS)/$(3).status \
   || echo "make signoff: $(1): FAIL" >> $(SIGNOFF_LOGS)/$(3).status
 
+# The branches take turns where two would need much memory at once: the A1
+# ECO runs its router, and a sign-off run its fresh router check of the whole
+# block, so each of them runs beside small scripts only. First the A1 ECO
+# beside A0's own scripts, then A0's sign-off beside A1's own scripts, then
+# A1's sign-off.
 signoff: final
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
-	@echo "make signoff: A0 sign-off, A0's own scripts and A1 run side by side, logs in $(SIGNOFF_LOGS)"
-	@( $(call signoff_step,signoff run $(CONFIG),$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),a0) ) & \
+	@echo "make signoff: the A1 ECO beside A0's own scripts, then A0's sign-off beside A1's own scripts, then A1's sign-off, logs in $(SIGNOFF_LOGS)"
+	@( $(call signoff_step,A1 ECO,$(MAKE) --no-print-directory a1,a1) ) & \
 	( $(call signoff_step,A0 scan shift,SCAN_SHIFT_BUILD=build/flow/scan_shift_final bash scripts/scan_shift.sh \
 	    $(SIGNOFF_DB) build/flow/scan_chains_cts.txt,a0_own); \
 	  $(call signoff_step,A0 four-state check,$(MAKE) --no-print-directory xcheck-netlists,a0_own); \
 	  $(call signoff_step,A0 spares,FLOW_CHECK_DB=$(SIGNOFF_DB) $(FLOW_OPENROAD) scripts/check_spares.tcl,a0_own); \
 	  $(call signoff_step,A0 floorplan,FLOW_CHECK_DB=$(SIGNOFF_DB) $(FLOW_OPENROAD) scripts/check_floorplan.tcl,a0_own) ) & \
-	( $(call signoff_step,A1 ECO,$(MAKE) --no-print-directory a1,a1); \
-	  $(call signoff_step,signoff run $(A1_CONFIG),$(SIGNOFF) run $(A1_CONFIG) -j $(SIGNOFF_JOBS) $(A1_SIGNOFF_ARGS),a1); \
-	  $(call signoff_step,A1 scan shift,$(MAKE) --no-print-directory a1-scan-shift,a1); \
+	wait
+	@( $(call signoff_step,signoff run $(CONFIG),$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),a0) ) & \
+	( $(call signoff_step,A1 scan shift,$(MAKE) --no-print-directory a1-scan-shift,a1); \
 	  $(call signoff_step,A1 four-state check,XCHECK_BUILD=build/a1/flow/xcheck_final bash scripts/xcheck.sh \
 	    build/a1/flow/6_final.v,a1); \
 	  $(call signoff_step,layer compare,$(MAKE) --no-print-directory layer-compare,a1); \
 	  $(call signoff_step,A1 spare count,$(MAKE) --no-print-directory a1-count-spares,a1) ) & \
 	wait
+	@$(call signoff_step,signoff run $(A1_CONFIG),$(SIGNOFF) run $(A1_CONFIG) -j $(SIGNOFF_JOBS) $(A1_SIGNOFF_ARGS),a1)
 	@for branch in a0 a0_own a1; do \
 	  grep -hE '^(SIGNOFF|PASS|FAIL|OPEN|ERROR) |: (PASS|FAIL|MISS)|PASS$$|FAIL$$' $(SIGNOFF_LOGS)/$$branch.log | tail -n 60; \
 	done

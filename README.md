@@ -102,7 +102,7 @@ Other targets:
 | `make cts`, `make global-route`, `make detail-route`, `make final` | the clock trees, routing and the final database, netlist, SPEF and GDS |
 | `make final ROUTE_PASSES=3 ROUTE_THREADS=12` | a trial route: the router stops after `ROUTE_PASSES` passes, and the stage keeps the markers for sign-off to judge |
 | `make eco` | timing, slew and capacitance repair on the extracted, routed database, with the changed nets rerouted; the final stage reads its database |
-| `make signoff` | A0 to GDS, then three branches side by side, each logged in `build/signoff_logs`: `signoff run` on `signoff/biu.toml`; A0's scan shift simulation, four-state check on the synthesized, stitched and final netlists, spare check and floorplan check; and the A1 ECO on A0's final database, `signoff run` on `signoff/biu_a1.toml`, then A1's scan shift, four-state check, base-layer compare and spare count (`SIGNOFF_ARGS=--record` writes A0's figures to `runs/signoff.csv`). The router needs the machine's memory to itself |
+| `make signoff` | A0 to GDS, then, logged by branch in `build/signoff_logs`: the A1 ECO on A0's final database beside A0's own scripts (scan shift simulation, four-state check on the synthesized, stitched and final netlists, spare check, floorplan check); then `signoff run` on `signoff/biu.toml` beside A1's own scripts (scan shift, four-state check, base-layer compare, spare count); then `signoff run` on `signoff/biu_a1.toml` (`SIGNOFF_ARGS=--record` writes A0's figures to `runs/signoff.csv`). The router and the sign-off runs each need most of the machine's memory, so they take turns |
 | `make a1-sources`, `make a1-bench` | the A1 RTL and testbench, patched from `eco/` into `build/a1/src`, and a run of its testbench |
 | `make a1-synth`, `make a1-eco` | synthesis of the A1 RTL, and the A1 metal-only ECO on A0's final database into `build/a1/flow` |
 | `make layer-compare`, `make a1-count-spares` | the XOR of every layer through M1 of the A0 and A1 GDS, and the spares that each A1 change uses |
