@@ -334,20 +334,12 @@ step_done "incremental global route"
 # would otherwise replace and then fail to write back, and its guides, so
 # that the router leaves it alone.
 set held {}
-set saved_guides [dict create]
 proc hold_others {route_nets} {
-  global block held path_iterator path path_shape saved_guides
+  global block held path_iterator path path_shape
   set held {}
   set boxes 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $route_nets [$net getName]]} continue
-    if {![dict exists $saved_guides [$net getName]]} {
-      dict set saved_guides [$net getName] [lmap guide [$net getGuides] {
-        set box [$guide getBox]
-        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-          [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
-      }]
-    }
     $net clearGuides
     foreach iterm [$net getITerms] {
       $iterm clearPrefAccessPoints
@@ -419,9 +411,9 @@ if {$route_passes ne ""} {
 
 # Route the given nets in detail with every other net held
 # The first round routes on the guides of the incremental global route. A
-# later round routes nets that the router's check found at fault, on the
-# guides that they keep or get back (below); only a net with none is routed
-# globally first, and the held nets, being special, are left out of that. On a routed block the
+# later round routes again the routed nets that the router's check found at
+# fault, on the guides that they keep (below); only if one has none is there
+# a global route first, and the held nets, being special, are left out of it. On a routed block the
 # router can stop with DRT-1231 at a pin of a net that the repair never
 # touched: that net is let go, loses its wires and is routed too.
 proc route_round {round route_nets global} {
@@ -476,7 +468,7 @@ proc route_round {round route_nets global} {
 # sign-off's check found them. The router's own check runs on each cluster
 # of the routed nets' pin boxes, widened by 3 um, with every net regular
 # again, on the database written for it and read in a session of its own. A
-# marker that names a routed net puts all its nets into the next round.
+# marker that names a routed net puts that net into the next round.
 proc check_round {round route_nets} {
   global block reports
   set dbu [$block getDbUnitsPerMicron]
@@ -637,35 +629,26 @@ for {set round 1} {1} {incr round} {
     puts "eco: the router's check still finds faults on the routed nets after three rounds, see $reports/eco_check_${round}_*.rpt"
     break
   }
-  # A net at fault keeps the guides that it was routed on: a net routed in
-  # this stage has its guides from the incremental global route, and a held
-  # neighbour gets back the guides that it had before it was held. A global
-  # route of the nets at fault alone, which this round used before, gave
-  # guides that missed pins on run 009's ECO (DRT-0218 on four nets), so it
-  # runs only if a net at fault has no guides at all.
+  # Only the routed nets at fault are routed again, on the guides of their
+  # last route, and their held neighbours keep their wires. On run 009's ECO,
+  # routing the nets at fault together with their neighbours stopped the
+  # router with DRT-0218 (guide not connected, four nets), both after a
+  # global route of those nets and on each net's earlier guides.
+  set again [dict create]
   set need_global 0
-  set restored 0
   dict for {name flag} $faulty {
+    if {![dict exists $route_nets $name]} continue
+    dict set again $name 1
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-    }
-    if {[llength [$net getGuides]] == 0 && [dict exists $saved_guides $name]} {
-      foreach guide [dict get $saved_guides $name] {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
-        set rect [odb::Rect]
-        $rect init $x1 $y1 $x2 $y2
-        set copy [odb::dbGuide_create $net $layer $via_layer $rect $congested]
-        $copy setIsJumper $jumper
-        $copy setIsConnectedToTerm $to_term
-      }
-      incr restored
     }
     if {[llength [$net getGuides]] == 0} {
       set need_global 1
     }
   }
-  puts "eco: round [expr {$round + 1}]: guides restored on $restored held nets, [expr {$need_global ? {global route needed} : {no global route}}]"
+  puts "eco: round [expr {$round + 1}]: [dict size $again] of the [dict size $faulty] nets at fault were routed in this stage and are routed again[expr {$need_global ? {, after a global route} : {}}]"
+  set faulty $again
   set route_nets $faulty
   set markers [route_round [expr {$round + 1}] $route_nets $need_global]
 }
