@@ -11,3 +11,4 @@ run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,
 007-route,693eb19,sign-off (clean route; final stage without the ECO),7.7,0.0,4.4,0,0,10640.9,78567
 007-density060,693eb19,global route (density 0.60),16.1,0.0,15.0,0,,,
 008-route,5fa5f97,global route (router killed for want of memory after pass 0),16.3,0.0,14.5,0,20226 after router pass 0,,
+009-signoff,a0e9196,sign-off (release run; the ECO stage left 5 M2 corner markers),19.7,0.0,8.3,0,5,10764.3,79009

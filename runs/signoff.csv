@@ -4,16 +4,16 @@ biu,bench_drain_cycles_per_line,2
 biu,bench_drain_cycles_per_line_b2slots,2.375
 biu,bench_dsb_complete_cycles,4
 biu,bench_nre_first_w_cycles,6
-biu,cell_area_um2,10640.9
+biu,cell_area_um2,10764.3
 biu,core_area_um2,23692.5
 biu,die_area_um2,24367.8
 biu,excepted_endpoints,382
 biu,exceptions,13
-biu,hold_slack_ns,0.001385
+biu,hold_slack_ns,0.008289
 biu,max_delays_ns,11.0718
 biu,period_ns,1.0718
-biu,power_mw,34.5494
-biu,setup_slack_ns,0.008799
+biu,power_mw,35.1623
+biu,setup_slack_ns,0.019724
 biu,synth_cells,70797
 biu,timed_endpoints,59185
-biu,wire_length_um,615801
+biu,wire_length_um,617664

@@ -8,65 +8,52 @@ out as AXI4 bursts of one or two lines. Merge timeout and enables sit behind an
 AHB-Lite port on the asynchronous 250 MHz fabric clock. The block is flat and
 is built at full size on ASAP7 at 933 MHz.
 
-![routed layout, run 007](runs/007-route.png)
+![final layout, run 009](runs/009-signoff.png)
 
 ## Status
 
-The block is not signed off. The table gives each target of the specification
-against the figure measured so far, with the run that gave it.
+The block is not signed off. The table gives each target of the
+specification against the figures of run 009 (`runs/009-signoff.rst`), the
+last whole `make signoff`: a clean clone of main on an empty machine, with
+A0's sign-off from commit a0e9196 (synthesis to the detailed route ran with
+commit 1a883c1, whose inputs to those stages are the same, and the ECO
+stage was restarted three times after fixes of its own, as the record
+says).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Stores accepted per cycle, copy loop | 100% | 100% | bench `workload` |
-| Drain, lines that cannot pair | 2.0 cycles/line | 2.000 | bench `workload` |
-| Drain, B 2 x SLOTS after AW (no goal) | none | 2.375 | bench `workload` |
-| Device-nGnRE store to first W beat | 7 cycles | 6 | bench `latency` |
-| Last B to DSB completion | 4 cycles | 4 | bench `latency` |
-| RTL lines and branches covered | 90% | 100%, 100% | sign-off `coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28, 20 | sign-off `mutants` |
-| Cells at synthesis (SLOTS = 8) | about 50,000 planned, corrected to 65,000 to 68,000 | 70,815, of which 4,265 are reset gates | run 007, see the specification, section Size |
-| Outline | 50% starting utilization, fixed at the freeze | 177.660 x 137.160 um (24,367.8 um2); 51.3% with the reset gates | run 007, floorplan check |
-| Setup slack after global route, SS, clock trees built | 0 | +5.2 ps | run 007, `runs/007-route.rst` |
-| Global route overflow | 0 | 0 | run 007 |
-| Detailed routing | no violation | 0 violations after seven passes | run 007, sign-off `routing` |
-| Setup slack on the routed database, SS | 0 | +8.8 ps | run 007, sign-off `slack` |
-| Hold slack, FF, func and shift | 0 | +4.4 ps and +1.4 ps | run 007, sign-off `slack` |
-| Removal slack in shift mode | 0 | met | run 007, sign-off `slack` |
-| Slew | 0.32 ns | 0.3251 ns at 1 pin at SS | run 007, sign-off `electrical` |
-| Clock slew, TT | 60 ps | 118.2 ps at 425 clock pins | run 007, sign-off `clocks` |
-| Port skew | 53.6 ps | 55.6 ps at 2 port registers | run 007, sign-off `clocks` |
-| DRC and LVS | no class beyond a stock block's | pass, pass | run 007, sign-off `drc` and `lvs` |
-| Cells after routing | 100,000 at most | 78,567 | run 007 |
-| Spare share and farthest cell | 3%, 15 um | 3.42%, 13.75 um | run 007, spare check |
-| Power, TT workload | none given | 34.91 mW (macros 16.23 mW, an estimate) | run 007, sign-off `power` |
-| Static IR drop | 3% | 1.51% | run 007, sign-off `ir` |
-| Four-state check on the netlists | no unknown control output | pass on the synthesized, stitched and final netlists | run 007 |
-| A1 stepping | signed off, base layers equal | not run on this A0 | see `signoff/pending` |
-| Signed off | SIGNOFF PASS | not yet: SIGNOFF FAIL on `clocks`, with `electrical` open | run 007 |
-
-The bench, coverage and mutant figures are from `signoff run signoff/biu.toml
---only lock,design,bench,coverage,mutants` on commit bbebdf9 of the RTL and
-bench, and again in run 007's whole sign-off run. Run 007 rebuilt the frozen
-RTL from synthesis with the flow of commit 693eb19 and routed it clean. Its
-final stage ran on the route directly, without the ECO stage, and the whole
-`signoff run signoff/biu.toml` then ran on that database (not `make
-signoff`, which now also builds A1). The record, `runs/007-route.rst`, gives
-the figures, and the misses stand in `signoff/pending`.
-
-Run 008 (`runs/008-signoff.rst`) rebuilt everything after global placement
-with regrouped clock leaves, delayed early gated trees and chained spares.
-On global-route estimates, which read run 007's clock misses within 0.3 ps
-of sign-off, its worst clock pin slew at TT is 45.0 ps with no pin over
-60 ps. Its detailed route was killed by the kernel for want of memory after
-the first pass, so the table above still gives run 007's sign-off figures.
-On a one-pass trial route of the same database, sign-off's `clocks` passed
-(clock slew 37.4 ps at TT, port skew 46.1 ps at SS), `electrical` found no
-pin over a limit and setup passed, with hold 0.7 ps short at one
-endpoint at FF, and the A1 ECO routed its changes clean but moved the V1
-via of 144 pins, which its own check stops.
+| Stores accepted per cycle, copy loop | 100% | 100% | run 009, sign-off `bench` |
+| Drain, lines that cannot pair | 2.0 cycles/line | 2.000 | run 009, sign-off `bench` |
+| Drain, B 2 x SLOTS after AW (no goal) | none | 2.375 | run 009, sign-off `bench` |
+| Device-nGnRE store to first W beat | 7 cycles | 6 | run 009, sign-off `bench` |
+| Last B to DSB completion | 4 cycles | 4 | run 009, sign-off `bench` |
+| RTL lines and branches covered | 90% | 100%, 100% | run 009, sign-off `coverage` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | run 009, sign-off `mutants` |
+| Cells at synthesis (SLOTS = 8) | about 50,000 planned, corrected to 65,000 to 68,000 | 70,815, of which 4,265 are reset gates | run 009, see the specification, section Size |
+| Outline | 50% starting utilization, fixed at the freeze | 177.660 x 137.160 um (24,367.8 um2); 51.3% with the reset gates | run 009, floorplan check |
+| Setup slack after global route, SS, clock trees built | 0 | +16.3 ps | run 009 |
+| Global route overflow | 0 | 0 | run 009 |
+| Detailed routing | no violation | main route 0 after seven passes; after the ECO stage 5 corner-spacing markers on M2 | run 009, sign-off `routing` (fails) |
+| Setup slack on the routed database, SS | 0 | +19.7 ps | run 009, sign-off `slack` |
+| Hold slack, FF, func and shift | 0 | +8.3 ps in both modes | run 009, sign-off `slack` |
+| Removal slack in shift mode | 0 | met | run 009, sign-off `slack` |
+| Slew and load | 0.32 ns | no pin over | run 009, sign-off `electrical` |
+| Clock slew, TT | 60 ps | 36.9 ps | run 009, sign-off `clocks` |
+| Port skew | 53.6 ps | 48.1 ps | run 009, sign-off `clocks` |
+| DRC and LVS | no class beyond a stock block's | 1 M2 corner-to-corner marker (on one of the 5 routing markers); LVS pass | run 009, sign-off `drc` (fails) and `lvs` |
+| Cells after routing | 100,000 at most | 79,009 | run 009 |
+| Spare share and farthest cell | 3%, 15 um | 3.38%, 13.74 um | run 009, spare check |
+| Power, TT workload | none given | 35.16 mW (macros 16.23 mW, an estimate) | run 009, sign-off `power` |
+| Static IR drop | 3% | 1.54% | run 009, sign-off `ir` |
+| Four-state check on the netlists | no unknown control output | pass on the synthesized, stitched and final netlists | run 009 |
+| Scan shift simulation | every chain shifts | pass | run 009 |
+| A1 stepping | signed off, base layers equal | no A1 database: the router did not converge with the V1 fences | run 009, see `signoff/pending` |
+| Signed off | SIGNOFF PASS | not yet: SIGNOFF FAIL on `routing` and `drc` (the ECO stage's 5 markers), with `electrical` and `clocks` failing only on their emptied pending rows, since removed | run 009 |
 
 The RTL is frozen from commit bbebdf9 on, as the specification describes in
-section RTL freeze.
+section RTL freeze. Run 009's A1 sign-off ran without an A1 database: its
+`lock`, `design`, `bench` (13 of 13 items on the patched RTL), `coverage`
+and `mutants` passed and every check that needs the database failed.
 
 Figures marked by the run records in `runs/` rest on the typical-only view of
 the macro and are estimates where the record says so.
