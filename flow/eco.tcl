@@ -509,7 +509,6 @@ proc check_round {round route_nets} {
   }
   set faulty [dict create]
   set found 0
-  set ::fault_markers {}
   set database $::flow_build/5_4_eco_check.odb
   write_db $database
   # Each session of the check runs it once (see above). The check of the
@@ -584,7 +583,7 @@ proc check_round {round route_nets} {
       set srcs $line
       continue
     }
-    if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line match x1 y1 x2 y2 layer_name]} continue
+    if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x1 y1 x2 y2]} continue
     set near 0
     foreach {low high} [list $x1 $x2 $y1 $y2] {
       set edge [expr {$tile_origin + round((($low + $high) / 2.0 - $tile_origin) / $tile_step) * $tile_step}]
@@ -607,7 +606,6 @@ proc check_round {round route_nets} {
     }
     if {$touched} {
       incr found
-      lappend ::fault_markers [list $layer_name $x1 $y1 $x2 $y2]
       foreach name $names {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
@@ -622,7 +620,6 @@ proc check_round {round route_nets} {
 }
 
 # Route, check, and route again what the check finds, three rounds at most
-set dbu [$block getDbUnitsPerMicron]
 set route_nets $torn_nets
 set markers [route_round 1 $route_nets 0]
 for {set round 1} {1} {incr round} {
@@ -653,28 +650,7 @@ for {set round 1} {1} {incr round} {
   puts "eco: round [expr {$round + 1}]: [dict size $again] of the [dict size $faulty] nets at fault were routed in this stage and are routed again[expr {$need_global ? {, after a global route} : {}}]"
   set faulty $again
   set route_nets $faulty
-  # The router does not see corner spacing against the held nets, which it
-  # reads as special wiring, and on run 009 it drew the same five M2 corner
-  # faults again in each round. Each marker's box is an obstruction on its
-  # layer while the round routes, so that a wire at the same place breaks
-  # spacing to it, which the router does see; the obstructions go after the
-  # round.
-  set blocks {}
-  foreach marker $::fault_markers {
-    lassign $marker layer_name x1 y1 x2 y2
-    set layer [[[ord::get_db] getTech] findLayer $layer_name]
-    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-    set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-    lassign $box bx1 by1 bx2 by2
-    if {$bx2 - $bx1 < 2} { set bx1 [expr {$bx1 - 1}]; set bx2 [expr {$bx2 + 1}] }
-    if {$by2 - $by1 < 2} { set by1 [expr {$by1 - 1}]; set by2 [expr {$by2 + 1}] }
-    lappend blocks [odb::dbObstruction_create $block $layer $bx1 $by1 $bx2 $by2]
-  }
-  puts "eco: round [expr {$round + 1}]: [llength $blocks] obstructions over the markers of the last check"
   set markers [route_round [expr {$round + 1}] $route_nets $need_global]
-  foreach obstruction $blocks {
-    odb::dbObstruction_destroy $obstruction
-  }
 }
 puts "eco: $markers markers after detailed routing"
 step_done "detailed route"
