@@ -226,6 +226,24 @@ So the fences hold every changed pin that had an A0 via (none moved), and
 what is left is congestion of the new wires at group 01 and one spare input
 that A0 reached without a V1 via over its pin shape.
 
+ECO test: obstructions over the markers
+---------------------------------------
+
+After the release run, a copy of its flow folder ran the ECO stage again
+with one change (commit ffcdb7c): each marker of a check was covered by an
+obstruction on its layer while the next round routed. Round 1 gave the
+same six markers as the release run; round 2, with six obstructions,
+ended with no router violation, but the fresh check found the same five
+corner-spacing markers at the same places as before::
+
+   eco: round 2: 6 obstructions over the markers of the last check
+   eco: check 2: 5 markers on routed nets, 10 nets to route again
+
+The shapes at fault are therefore ones that routing the net again does not
+move. The test was stopped in round 3, and the change was taken out again.
+Moving the new hold buffers at fault by a site, or giving their pins other
+access points, are the next things to try.
+
 Not checked
 -----------
 
@@ -235,5 +253,4 @@ Not checked
   ``bench`` (13 of 13 items on the patched RTL), ``coverage`` and
   ``mutants`` passed.
 - The hand-off views (``make handoff``) were not built from this run.
-- The ECO stage's obstruction step (commit ffcdb7c) did not run inside a
-  whole ``make signoff``.
+- No sign-off ran on the ECO test's database, which was not finished.
