@@ -241,8 +241,24 @@ corner-spacing markers at the same places as before::
 
 The shapes at fault are therefore ones that routing the net again does not
 move. The test was stopped in round 3, and the change was taken out again.
-Moving the new hold buffers at fault by a site, or giving their pins other
-access points, are the next things to try.
+
+A second test, in another copy, added to the obstructions the clearing of
+the stored access points of every pin of the nets routed again, so that
+the router chose them afresh beside the obstructions (an uncommitted edit
+of the same ``flow/eco.tcl``). Its round 2 also ended with no router
+violation, and its check 2 found the same five markers at the same
+places. It was stopped in round 3. Moving the hold buffers at fault by a
+site, or routing their short neighbours again (which stopped the router
+with DRT-0218, above), are what is left to try.
+
+Hand-off views of A0
+--------------------
+
+``make handoff-a0`` on the release run's final database built every A0
+view in 8 minutes (GDS, LEF abstract, netlists with and without physical
+cells, SPEF, the SDC of both modes, and the SS, TT and FF models, each
+model in a session of its own) and its own check of the views passed. A1
+has no views, as it has no database.
 
 Not checked
 -----------
@@ -252,5 +268,5 @@ Not checked
   failed for want of it; of A1's sign-off only ``lock``, ``design``,
   ``bench`` (13 of 13 items on the patched RTL), ``coverage`` and
   ``mutants`` passed.
-- The hand-off views (``make handoff``) were not built from this run.
+- ``make handoff`` as a whole was not run: only ``make handoff-a0``.
 - No sign-off ran on the ECO test's database, which was not finished.

@@ -47,6 +47,7 @@ says).
 | Static IR drop | 3% | 1.54% | run 009, sign-off `ir` |
 | Four-state check on the netlists | no unknown control output | pass on the synthesized, stitched and final netlists | run 009 |
 | Scan shift simulation | every chain shifts | pass | run 009 |
+| Hand-off views | A0 and A1 | A0 built by `make handoff-a0` on run 009's database; none for A1 | run 009 |
 | A1 stepping | signed off, base layers equal | no A1 database: the router did not converge with the V1 fences | run 009, see `signoff/pending` |
 | Signed off | SIGNOFF PASS | not yet: SIGNOFF FAIL on `routing` and `drc` (the ECO stage's 5 markers), with `electrical` and `clocks` failing only on their emptied pending rows, since removed | run 009 |
 
