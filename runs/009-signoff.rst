@@ -4,10 +4,11 @@ Sign-off run 009: the release run
 Run 009 is ``make signoff SIGNOFF_ARGS=--record A1_SIGNOFF_ARGS=--record``
 in a clean clone of main, on a machine with nothing built or cached (15
 cores, 47 GB). It started from commit 1a883c1. Synthesis to the detailed
-route ran with that commit. The ECO stage then stopped three times, on
-faults of the stage itself (below). Each was fixed in a commit; the clone
-was brought up to it with ``git pull`` and ``make signoff`` started again in
-the same folder. Stages redo only when the content of their inputs changes,
+route ran with that commit. The ECO stage then failed three times, on
+faults of the stage itself (below), and was stopped by hand twice to take
+in a change (the filter of false markers, and the turns that ``make
+signoff`` now takes). Each change was a commit; the clone was brought up to
+it with ``git pull`` and ``make signoff`` started again in the same folder. Stages redo only when the content of their inputs changes,
 and synthesis to the detailed route have the same inputs in all these
 commits, so each restart found them up to date and began again at the ECO
 stage. The last restart ran commit a0e9196, which also lets the A1 ECO and
@@ -26,7 +27,8 @@ the global router's congestion map.
 Stage times
 -----------
 
-Each stage alone on the machine, flow stages on 8 threads, the router on 14:
+The flow stages each alone on the machine, on 8 threads, the router on 14;
+A1 synthesis beside A0's own scripts, A0's sign-off beside A1's:
 
 ============== ===========
 Stage          Time
