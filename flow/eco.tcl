@@ -195,8 +195,15 @@ step_done "guide loading"
 # repaired pins under the limit after the new wires are routed.
 set slew_margin_percent 10
 set cap_margin_percent 10
+# The repair runs only when the extracted wires break a limit: on run 009's
+# route they broke none, while the placement estimates put one net over its
+# slew limit and the repair inserted two buffers for it.
 est::set_parasitics_src placement
-repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
+if {$slew_pins > 0 || $load_pins > 0} {
+  repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
+} else {
+  puts "eco: no slew or load violation on the extracted wires, no slew or load repair"
+}
 step_done "slew and load repair"
 
 # Repair setup at SS and hold at FF
