@@ -234,6 +234,179 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Move new cells off other nets' wires
+# A net whose M1 or M2 wires cross a new cell is torn up below, and routing
+# it again gives its pins new access points beside held neighbours: on run
+# 009's ECO the 47 nets torn up for crossing hold buffers carried all five
+# M2 corner markers that the check found, each between the V1 pads of two
+# pins of one cell. Each new cell that such a wire crosses is moved to the
+# nearest free place within 5 um and three rows where none does, in the
+# orientation of its row; a cell with no such place stays where it is.
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set dbu [$block getDbUnitsPerMicron]
+# Rows by their lower edge, each with its segments {x1 x2}, top, orientation and site width
+set rows_by_y [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  if {![dict exists $rows_by_y $y]} {
+    dict set rows_by_y $y [list {} [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set entry [dict get $rows_by_y $y]
+  lset entry 0 [concat [lindex $entry 0] [list [list [$box xMin] [$box xMax]]]]
+  dict set rows_by_y $y $entry
+}
+set row_ys [lsort -integer [dict keys $rows_by_y]]
+set row_base [lindex $row_ys 0]
+set row_height [expr {[lindex [dict get $rows_by_y $row_base] 1] - $row_base}]
+# Add a range {x1 x2 owner} to the rows that a box {y1 y2} meets
+proc row_ranges_add {table_name y1 y2 range} {
+  upvar 1 $table_name table
+  set first [expr {max(0, ($y1 - $::row_base) / $::row_height - 1)}]
+  set last [expr {($y2 - $::row_base) / $::row_height + 1}]
+  for {set index $first} {$index <= $last && $index < [llength $::row_ys]} {incr index} {
+    set y [lindex $::row_ys $index]
+    set top [lindex [dict get $::rows_by_y $y] 1]
+    if {$y1 < $top && $y2 > $y} {
+      dict lappend table $y $range
+    }
+  }
+}
+# Cells, blockages and foreign M1 and M2 wires in each row
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  row_ranges_add occupied [$box yMin] [$box yMax] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  row_ranges_add occupied [$box yMin] [$box yMax] [list [$box xMin] [$box xMax] ""]
+}
+set wires_in_row [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  $path_iterator begin [$net getWire]
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} continue
+      if {[[$shape getTechLayer] getName] ni {M1 M2}} continue
+      row_ranges_add wires_in_row [$shape yMin] [$shape yMax] [list [$shape xMin] [$shape xMax] $name]
+    }
+  }
+}
+# Is the place with lower left corner {x y} free for a cell of a width?
+# own: the nets of the cell, whose wires are torn up anyway; window: the
+# ranges of the row near the cell, by kind
+proc place_is_free {inst own window x y width} {
+  if {![dict exists $::rows_by_y $y]} {
+    return 0
+  }
+  set inside 0
+  foreach segment [lindex [dict get $::rows_by_y $y] 0] {
+    lassign $segment x1 x2
+    if {$x >= $x1 && $x + $width <= $x2} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach range [dict get $window $y cells] {
+    lassign $range x1 x2 name
+    if {$name ne [$inst getName] && $x < $x2 && $x + $width > $x1} {
+      return 0
+    }
+  }
+  foreach range [dict get $window $y wires] {
+    lassign $range x1 x2 name
+    if {![dict exists $own $name] && $x < $x2 && $x + $width > $x1} {
+      return 0
+    }
+  }
+  return 1
+}
+set moved_off 0
+set left_crossed 0
+set search [expr {5 * $dbu}]
+foreach inst [$block getInsts] {
+  if {[dict exists $instances_before [$inst getName]]} continue
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set index0 [lsearch -exact -integer $row_ys $y0]
+  if {$index0 < 0} {
+    error "eco: [$inst getName] sits at y $y0, on no row"
+  }
+  set own [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set own [[$iterm getNet] getName] 1
+    }
+  }
+  # The ranges of the rows within three of the cell's, near it
+  set window [dict create]
+  for {set index [expr {$index0 - 3}]} {$index <= $index0 + 3} {incr index} {
+    if {$index < 0 || $index >= [llength $row_ys]} continue
+    set y [lindex $row_ys $index]
+    foreach kind {cells wires} table {occupied wires_in_row} {
+      set near {}
+      if {[dict exists [set $table] $y]} {
+        foreach range [dict get [set $table] $y] {
+          if {[lindex $range 0] < $x0 + $width + $search && [lindex $range 1] > $x0 - $search} {
+            lappend near $range
+          }
+        }
+      }
+      dict set window $y $kind $near
+    }
+  }
+  if {[place_is_free $inst $own $window $x0 $y0 $width]} continue
+  set site [lindex [dict get $rows_by_y $y0] 3]
+  set best {}
+  set best_cost 1e18
+  for {set step 0} {$step * $site <= $search} {incr step} {
+    foreach dx [lsort -unique [list [expr {$step * $site}] [expr {-$step * $site}]]] {
+      foreach drow {0 1 -1 2 -2 3 -3} {
+        set index [expr {$index0 + $drow}]
+        if {$index < 0 || $index >= [llength $row_ys]} continue
+        set y [lindex $row_ys $index]
+        set cost [expr {abs($dx) + abs($y - $y0)}]
+        if {$cost == 0 || $cost >= $best_cost} continue
+        if {[place_is_free $inst $own $window [expr {$x0 + $dx}] $y $width]} {
+          set best [list [expr {$x0 + $dx}] $y]
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    incr left_crossed
+    puts "eco: [$inst getName] is crossed by other nets' wires and has no free place within 5 um"
+    continue
+  }
+  lassign $best x y
+  $inst setOrient [lindex [dict get $rows_by_y $y] 2]
+  $inst setLocation $x $y
+  # Keep the occupancy current for the cells still to move
+  set ranges {}
+  foreach range [dict get $occupied $y0] {
+    if {[lindex $range 2] ne [$inst getName]} {
+      lappend ranges $range
+    }
+  }
+  dict set occupied $y0 $ranges
+  dict lappend occupied $y [list $x [expr {$x + $width}] [$inst getName]]
+  incr moved_off
+  puts [format "eco: %s moved %.3f um off other nets' wires" [$inst getName] [expr {$best_cost / double($dbu)}]]
+}
+puts "eco: $moved_off new cells moved off other nets' wires, $left_crossed left where they are"
 check_placement -verbose
 step_done "legalization"
 
@@ -261,9 +434,6 @@ puts "eco: $new_cells cells added, $changed_cells resized or moved, $swapped_cel
 # A net counts as changed when its pins change, when it reaches a new,
 # moved or resized cell, or when its M1 or M2 wires cross such a cell, whose
 # pins they would otherwise block once every other net is held below.
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
 set changed_boxes {}
 dict for {name flag} $changed_instances {
   set box [[$block findInst $name] getBBox]
