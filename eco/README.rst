@@ -101,10 +101,30 @@ Gates, set term      6: three NOR2 and three NAND2, leaving ``set`` as the
 Gates, address       9: six NAND2 and three NOR2, giving ``~(access_addr_q == 2)``
 Gates, hold          4: NOR2 for ``pending_q & access_write_q``, NOR2 with
                      ``access_wdata_q[2]``, NAND2, INV on the new flop's QN
-Gates, next state    3: AO22 for ``set | hold``, NAND2 with the main reset, INV
+Gates, next state    5: three NAND2 for ``set | hold`` (an AO22 in NAND-NAND
+                     form), NAND2 with the main reset, INV
 Gates, read path     2: INV on ``D_A0`` and OAI21 with the address decode
-Total                24 gates and one scan flop, against a limit of 30
+Total                26 gates and one scan flop, against a limit of 30
 ==================== ==========================================================
+
+The stage takes each gate from the nearest spare group that still has a free
+gate of the kind, under four rules that keep A0's M1 and let the router
+finish:
+
+- A change takes at most 10 cells of one group, so that the moved pins of
+  one group stay few.
+- No gate is taken whose moved pins have an A0 V1 cut within 72 nm along a
+  track (36 nm across) of a cut on another pin of the same A0 net. A0 often
+  joins a spare's output to the first input of the gate beside it with two
+  cuts 54 nm apart; once the two pins are on different nets, the cuts, held
+  at their A0 places, break M2 spacing.
+- No gate is taken that would change a tie net with two such close cuts on
+  any of its pins, since the router's pin access then finds no pattern for
+  the gates left on it. The AO22 spares have three tie inputs with cuts
+  54 nm apart in most groups, so the next-state OR is built from NAND2 gates.
+- No gate is taken that would change a net with a pin on another instance
+  that A0 reaches without a V1 cut (the XOR2 inputs have M2 shapes and are
+  reached on M2); routing such a net again could give that pin a new V1 via.
 
 Every term is built from register outputs, so the patch does not depend on
 the gate names that ABC chooses. Each flop of the kit mapping has only QN,

@@ -180,6 +180,185 @@ proc fanout_ends {iterm {limit 3000}} {
   dict keys $ends
 }
 
+# List the V1 vias of some nets by the pin under each M1 pad
+# A pin is found by its M1 shapes, not by its net, so that a via recorded on
+# a pin's A0 net is matched to the same pin on its new net.
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set m1 [[[ord::get_db] getTech] findLayer M1]
+proc pin_vias {names} {
+  global block m1 path_iterator path path_shape
+  set pins {}
+  foreach name $names {
+    foreach iterm [[$block findNet $name] getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {$layer eq $m1} {
+          lappend pins [list [pin_name $iterm] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+  }
+  set vias [dict create]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} continue
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne $m1} continue
+          foreach pin $pins {
+            lassign $pin key x1 y1 x2 y2
+            if {min($x2, $x + [$box xMax]) > max($x1, $x + [$box xMin])
+                && min($y2, $y + [$box yMax]) > max($y1, $y + [$box yMin])} {
+              dict set vias $key "[$via getName] $x $y" 1
+            }
+          }
+        }
+      }
+    }
+  }
+  dict map {key found} $vias {lsort [dict keys $found]}
+}
+
+# Is a tie net unfit to be routed again?
+# A spare input that leaves its tie net changes that net, which is then
+# routed again with every pin's V1 fenced to its A0 place (below). The
+# router's pin access judges the cuts of different pins as if on different
+# nets, so two A0 cuts of one tie net on different pins closer than 72 nm
+# along a track (and 36 nm across) leave no valid access pattern: on run
+# 009's A0 the three tie pins of spare_10_mux2_0 have cuts 54 nm apart on one
+# M2 track, and the router stopped with DRT-0085. The same cuts on pins that
+# go to different nets would break M2 spacing in fact. Gates with an input on
+# such a tie net are not taken.
+set fragile_nets [dict create]
+proc tie_net_fragile {net} {
+  global fragile_nets
+  set name [$net getName]
+  if {![regexp {^spare_[0-9]+_(low_[0-9]+|high)$} $name]} {
+    return 0
+  }
+  if {![dict exists $fragile_nets $name]} {
+    set cuts {}
+    dict for {key vias} [pin_vias [list $name]] {
+      foreach via $vias {
+        lassign $via via_name x y
+        if {[string match VIA12* $via_name]} {
+          lappend cuts [list $key $x $y]
+        }
+      }
+    }
+    set fragile 0
+    foreach a $cuts {
+      foreach b $cuts {
+        lassign $a key_a xa ya
+        lassign $b key_b xb yb
+        if {$key_a ne $key_b && abs($xa - $xb) < 72 && abs($ya - $yb) < 36} {
+          set fragile 1
+        }
+      }
+    }
+    dict set fragile_nets $name $fragile
+    if {$fragile} {
+      puts "a1_eco: tie net $name has A0 cuts of different pins within 72 nm, so no gate on it is taken"
+    }
+  }
+  dict get $fragile_nets $name
+}
+
+# Would taking a spare leave two cuts of different nets too close?
+# In A0 the router often joins the output of a spare to the first input of
+# the gate beside it, or two tie pins of one gate, with two V1 cuts 54 nm
+# apart on one M2 track. Once those pins are on different nets, the cuts,
+# fenced to their A0 places, break M2 end-of-line spacing and can short: on
+# run 009's A0 the router kept 5 such markers where spare_01_nand2_0/Y and
+# spare_01_nand2_1/A, and spare_01_nand2_6/Y and spare_01_nand2_7/A, went
+# to different nets. A gate whose moved pins have an A0 cut within 72 nm
+# along a track and 36 nm across of a cut on another pin of the same A0 net
+# is not taken; for a flop only D moves.
+set net_cuts [dict create]
+proc pins_crowded {inst} {
+  global net_cuts
+  set flop [string match SDF* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {$flop && [[$iterm getMTerm] getName] ne "D"} continue
+    set name [[$iterm getNet] getName]
+    if {![dict exists $net_cuts $name]} {
+      set cuts {}
+      dict for {key vias} [pin_vias [list $name]] {
+        foreach via $vias {
+          lassign $via via_name x y
+          if {[string match VIA12* $via_name]} {
+            lappend cuts [list $key $x $y]
+          }
+        }
+      }
+      dict set net_cuts $name $cuts
+    }
+    set own [pin_name $iterm]
+    foreach a [dict get $net_cuts $name] {
+      lassign $a key_a xa ya
+      if {$key_a ne $own} continue
+      foreach b [dict get $net_cuts $name] {
+        lassign $b key_b xb yb
+        if {$key_b ne $own && abs($xa - $xb) < 72 && abs($ya - $yb) < 36} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Does a net have a pin that A0 reaches without a V1 cut?
+# Some masters carry part of a pin on M2 (XOR2x1 has A and B on M2 too), and
+# the router may reach such a pin on M2: in run 009's A0 spare_01_xor2_2/B
+# has no V1 cut of spare_01_low_4. A pin without an A0 cut has no fence, so
+# when its net is routed again for another gate the router may give it a new
+# V1 via, which changes M1 (a trial on run 009's A0 put one at 29.457,
+# 10.143 um). A gate that would change a net with such a pin on another
+# instance is not taken. The taken gate's own pins are left to the check
+# after the route: the spare flop's D has no A0 cut either.
+set uncut_pins [dict create]
+proc net_has_uncut_pin {net inst} {
+  global uncut_pins
+  set name [$net getName]
+  if {![dict exists $uncut_pins $name]} {
+    set cut [dict create]
+    dict for {key vias} [pin_vias [list $name]] {
+      foreach via $vias {
+        if {[string match VIA12* [lindex $via 0]]} {
+          dict set cut $key 1
+        }
+      }
+    }
+    set uncut {}
+    foreach iterm [$net getITerms] {
+      if {![dict exists $cut [pin_name $iterm]]} {
+        lappend uncut $iterm
+      }
+    }
+    dict set uncut_pins $name $uncut
+  }
+  foreach iterm [dict get $uncut_pins $name] {
+    if {[$iterm getInst] ne $inst} {
+      puts "a1_eco: [pin_name $iterm] on $name has no A0 V1 cut, so [$inst getName] is not taken"
+      return 1
+    }
+  }
+  return 0
+}
+
 # Spare cell helpers
 # A0 chains each group from its tie-high cell through the first input of
 # every gate to the flop's D. A gate is free while its output is on its
@@ -212,14 +391,41 @@ proc spare_free {inst} {
 }
 
 # Take the free spare of a kind nearest to the centre of some instances
+# A change takes at most group_limit cells of one group. On run 009's A0,
+# change 2 took 22 of its 25 cells from group 01, which rewired every NAND2
+# and NOR2 of that 5.5 by 3.3 um group and its chain, and the router did not
+# converge there (5 to 10 violations after 17 passes). The markers that it
+# kept were at crowded cuts (pins_crowded above); the limit keeps the moved
+# pins of one group few as well.
+set group_limit 10
 proc spare_take {change kind anchors} {
-  global block used_spares spare_limit
+  global block used_spares spare_limit group_limit
   lassign [anchor_point $anchors] x0 y0
   set best NULL
   set best_distance 1e18
+  set taken [dict create]
+  dict for {name owner} $used_spares {
+    if {$owner eq $change && [regexp {^(spare_[0-9]+)_} $name -> group]} {
+      dict incr taken $group
+    }
+  }
   foreach inst [$block getInsts] {
-    if {![regexp "^spare_\[0-9\]+_${kind}(_\[0-9\]+)?\$" [$inst getName]]} continue
+    if {![regexp "^(spare_\[0-9\]+)_${kind}(_\[0-9\]+)?\$" [$inst getName] -> group]} continue
     if {[dict exists $used_spares [$inst getName]] || ![spare_free $inst]} continue
+    if {[dict exists $taken $group] && [dict get $taken $group] >= $group_limit} continue
+    set unfit 0
+    set flop [string match SDF* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      if {$flop && [[$iterm getMTerm] getName] ne "D"} continue
+      if {[$iterm isInputSignal] && [tie_net_fragile [$iterm getNet]]} {
+        set unfit 1
+      }
+      if {[net_has_uncut_pin [$iterm getNet] $inst]} {
+        set unfit 1
+      }
+    }
+    if {$unfit || [pins_crowded $inst]} continue
     lassign [centre $inst] x y
     set distance [expr {abs($x - $x0) + abs($y - $y0)}]
     if {$distance < $best_distance} {
@@ -476,7 +682,13 @@ set keep [gate 2 nand2 [list A $write_access B $clear_bit] a1_gre_keep]
 set status [gate 2 inv [list A $status_n] a1_gre_status]
 
 # next state with the synchronous reset
-set next [gate 2 mux2 [list A1 $attr0_cause01 A2 $set_rest B1 $status B2 $keep] a1_gre_next]
+# set | hold is an AO22 in NAND-NAND form. The AO22 spares are not used: in
+# most groups of run 009's A0 their three tie inputs have V1 cuts 54 nm
+# apart on one M2 track, which the fences cannot give three different nets,
+# and the nearest AO22 that the rules above leave was 77 um from the anchors.
+set set_n [gate 2 nand2 [list A $attr0_cause01 B $set_rest] a1_gre_set_n]
+set hold_n [gate 2 nand2 [list A $status B $keep] a1_gre_hold_n]
+set next [gate 2 nand2 [list A $set_n B $hold_n] a1_gre_next]
 set next_n [gate 2 nand2 [list A $main_reset B $next] a1_gre_next_n]
 set status_d [gate 2 inv [list A $next_n] a1_gre_status_d]
 pin_move $status_flop D $status_d
@@ -506,55 +718,6 @@ foreach name [lsort [dict keys $changed_nets]] {
   }
 }
 
-# List the V1 vias of some nets by the pin under each M1 pad
-# A pin is found by its M1 shapes, not by its net, so that a via recorded on
-# a pin's A0 net is matched to the same pin on its new net.
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set m1 [[[ord::get_db] getTech] findLayer M1]
-proc pin_vias {names} {
-  global block m1 path_iterator path path_shape
-  set pins {}
-  foreach name $names {
-    foreach iterm [[$block findNet $name] getITerms] {
-      foreach geometry [$iterm getGeometries] {
-        lassign $geometry layer rect
-        if {$layer eq $m1} {
-          lappend pins [list [pin_name $iterm] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-        }
-      }
-    }
-  }
-  set vias [dict create]
-  foreach name $names {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL"} continue
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {![$shape isVia]} continue
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        foreach box [$via getBoxes] {
-          if {[$box getTechLayer] ne $m1} continue
-          foreach pin $pins {
-            lassign $pin key x1 y1 x2 y2
-            if {min($x2, $x + [$box xMax]) > max($x1, $x + [$box xMin])
-                && min($y2, $y + [$box yMax]) > max($y1, $y + [$box yMin])} {
-              dict set vias $key "[$via getName] $x $y" 1
-            }
-          }
-        }
-      }
-    }
-  }
-  dict map {key found} $vias {lsort [dict keys $found]}
-}
 
 # Record A0's V1 vias on every pin of the changed nets
 set changed_names [lsort [dict keys $changed_nets]]
