@@ -1109,6 +1109,39 @@ foreach pad $old_pads {
   if {$net eq "NULL"} {
     error "a1_eco: the A0 pad at $x $y of $name lies on no pin of a changed net"
   }
+  # A net left with no wire shape (a pin alone on its net, whose via the
+  # router dropped) gets its pad as a short M1 segment of the layer's width:
+  # a wire whose only path is a rectangle at a point stops extraction with an
+  # assertion in odb's tmg_conn, as spare_01_chain_43 did in a trial on run
+  # 009's A0.
+  set shapes 0
+  if {[$net getWire] ne "NULL"} {
+    $path_iterator begin [$net getWire]
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        incr shapes
+      }
+    }
+  }
+  if {$shapes == 0} {
+    set width [$m1 getWidth]
+    if {$dx2 - $dx1 != $width || $dy2 - $dy1 <= $width} {
+      error "a1_eco: the A0 pad at $x $y of $name is no vertical M1 segment of width $width"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set centre [expr {$x + ($dx1 + $dx2) / 2}]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $m1 ROUTED
+    $encoder addPoint $centre [expr {$y + $dy1 + $width / 2}]
+    $encoder addPoint $centre [expr {$y + $dy2 - $width / 2}]
+    $encoder end
+    puts "a1_eco: the A0 pad at $x $y is the only wire of $best, written as an M1 segment"
+    incr restored
+    continue
+  }
   set pad_wire [odb::dbWire_create $scratch]
   set encoder [odb::dbWireEncoder]
   $encoder begin $pad_wire
@@ -1116,9 +1149,6 @@ foreach pad $old_pads {
   $encoder addPoint $x $y
   $encoder addRect $dx1 $dy1 $dx2 $dy2
   $encoder end
-  if {[$net getWire] eq "NULL"} {
-    odb::dbWire_create $net
-  }
   [$net getWire] append $pad_wire
   odb::dbWire_destroy $pad_wire
   incr restored

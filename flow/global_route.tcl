@@ -75,13 +75,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 # Repair setup and hold on routed wires
-# The hold margin covers what the detailed wires cost against the global
-# route at FF: on run 009 the worst hold, on the port paths from lsu_st_strb
-# into u_lsu_in.slot_q, read +14.5 ps here with a 15 ps margin and -12.9 ps
-# on the extracted wires (27.4 ps lost), and the ECO stage's hold buffers
-# then left five M2 corner markers on the nets routed again beside them.
-# With 45 ps the routed block should meet hold with no ECO change.
-set hold_margin_ps 45
+# The hold margin stays at 15 ps, and the ECO stage repairs what the detailed
+# wires take: on run 009 the worst hold, on the port paths from lsu_st_strb
+# into u_lsu_in.slot_q, read +14.5 ps here and -12.9 ps on the extracted
+# wires. A 45 ps margin here put 13,797 endpoints under it, where 15 ps put
+# 380, and the repair ran for more than 27 minutes before it was stopped.
+set hold_margin_ps 15
 estimate_parasitics -global_routing
 # The margin covers what the detailed wires cost against the global route:
 # run 006 read +1.4 ps here and -42.1 ps on its extracted wires.
