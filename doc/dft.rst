@@ -107,9 +107,10 @@ with chains.
 A metal-only ECO takes a gate out of its chain by moving the load of the
 gate's output onto the net on the gate's first input, and only then wires the
 gate. No pin then needs a V1 via that A0 lacks, and the ECO stage stops if
-the route adds or moves a V1 via on any pin. When the flop is taken, the last
-gate still on the chain is left without a load and loses its V1 via, and the
-ECO writes that via's M1 pad back as a plain M1 shape.
+the route adds, moves or drops a V1 via on any pin. When the flop is taken,
+the last gate still on the chain is left without a load; its net is cut back
+to the V1 via on that output and the M2 wire through it, and is not routed
+again, so the via and its M1 pad stay as in A0.
 
 The spare logic, its tie cells, tie nets and chain nets are ``dont_touch``.
 The spare flop is not, because a ``dont_touch`` flop stops the tree builder.

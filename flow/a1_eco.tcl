@@ -699,25 +699,64 @@ set read_value [gate 2 oai21 [list A1 $status_address_n A2 $status_n B $read_nex
 pin_move $read_flop D $read_value
 change_done 2
 
-# Report spare outputs left open
-# A taken flop or last gate leaves the gate before it without a load. The
-# router then drops that output's V1 via, and the pad write-back below keeps
-# its M1.
+# Keep the V1 via of a spare output left open
+# A taken flop or last gate leaves the gate before it without a load. Routing
+# that net again would drop the output's V1 via, which changes M1 (sign-off's
+# frozen check counts it). Its wire is cut back instead to the via and the M2
+# wire through it, which meets the M2 minimum area; the rest, which led to
+# the moved pin, goes. The net is then held like any unchanged net, so the
+# router routes round the stub.
+proc lone_stub {net} {
+  global block m1 path_iterator path path_shape
+  set iterm [lindex [$net getITerms] 0]
+  set key [pin_name $iterm]
+  set cuts [dict get [pin_vias [list [$net getName]]] $key]
+  if {[llength $cuts] != 1} {
+    error "a1_eco: $key has [llength $cuts] A0 V1 vias, so its stub is not known"
+  }
+  lassign [lindex $cuts 0] via_name x y
+  set stub {}
+  $path_iterator begin [$net getWire]
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M2"} continue
+      if {[$shape xMin] <= $x && $x <= [$shape xMax] && [$shape yMin] <= $y && $y <= [$shape yMax]} {
+        set stub [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  if {$stub eq {}} {
+    error "a1_eco: $key has no M2 wire through its V1 via at $x $y"
+  }
+  lassign $stub x1 y1 x2 y2
+  set m2 [[[ord::get_db] getTech] findLayer M2]
+  set half [expr {[$m2 getWidth] / 2}]
+  if {$x2 - $x1 >= $y2 - $y1} {
+    set far [expr {abs($x1 + $half - $x) > abs($x2 - $half - $x) ? $x1 + $half : $x2 - $half}]
+    set end [list $far $y]
+  } else {
+    set far [expr {abs($y1 + $half - $y) > abs($y2 - $half - $y) ? $y1 + $half : $y2 - $half}]
+    set end [list $x $far]
+  }
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $m1 ROUTED
+  $encoder addPoint $x $y
+  $encoder addTechVia [[[ord::get_db] getTech] findVia $via_name]
+  $encoder addPoint {*}$end
+  $encoder end
+  puts "a1_eco: [$net getName] is left without a load; $key keeps its V1 via $via_name at $x $y and the M2 wire to [join $end { }]"
+}
 foreach name [lsort [dict keys $changed_nets]] {
   if {![regexp {^spare_[0-9]+_(high|chain_[0-9]+)$} $name]} continue
   set net [$block findNet $name]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads == 0} {
-    set drivers [lmap iterm [$net getITerms] {pin_name $iterm}]
-    puts "a1_eco: $name is left without a load, so the V1 via of [join $drivers { }] is removed"
+  if {[$net getITermCount] == 1 && [$net getBTermCount] == 0 && ![[lindex [$net getITerms] 0] isInputSignal]} {
+    lone_stub $net
+    dict unset changed_nets $name
   }
 }
-
 
 # Record A0's V1 vias on every pin of the changed nets
 set changed_names [lsort [dict keys $changed_nets]]
@@ -727,34 +766,6 @@ dict for {key vias} $a0_vias {
   incr via_count [llength $vias]
 }
 puts "a1_eco: $via_count A0 V1 vias recorded on [dict size $a0_vias] pins of the changed nets"
-
-# Record the M1 pads of the changed nets' vias
-# Many A0 pads reach past the end of their pin, and the reroute removes them
-# with the wires. They are written back after the route as M1 rectangles on
-# the pin's net, so that A0's M1 stays drawn.
-set old_pads {}
-foreach name [concat $changed_names $emptied_nets] {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} continue
-  $path_iterator begin [$net getWire]
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} continue
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lassign [$shape getViaXY] x y
-      foreach box [$via getBoxes] {
-        if {[$box getTechLayer] eq $m1} {
-          lappend old_pads [list $name $x $y [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-}
-puts "a1_eco: [llength $old_pads] M1 via pads recorded on the changed nets"
 
 # Destroy the chain nets that lost every pin
 foreach name $emptied_nets {
@@ -1043,8 +1054,8 @@ foreach name $changed_names {
 puts "a1_eco: $markers router markers on the changed nets, [llength $open_nets] changed nets without wires"
 
 # Require every pin to keep A0's V1 vias
-# A new or moved V1 via changes M1, which the ECO must not. A pin without a
-# via is allowed only where it is alone on its net.
+# A new, moved or lost V1 via changes M1, which the ECO must not. A via at
+# A0's place has A0's M1 pad, so M1 needs nothing written back.
 set route_vias [pin_vias $changed_names]
 set via_misses {}
 dict for {key vias} $route_vias {
@@ -1057,15 +1068,10 @@ dict for {key vias} $route_vias {
 }
 foreach name $changed_names {
   set net [$block findNet $name]
-  set alone [expr {[$net getITermCount] + [$net getBTermCount] == 1}]
   foreach iterm [$net getITerms] {
     set key [pin_name $iterm]
     if {[dict exists $a0_vias $key] && ![dict exists $route_vias $key]} {
-      if {$alone} {
-        puts "a1_eco: $key is alone on $name and loses its V1 via [join [dict get $a0_vias $key] {, }]"
-      } else {
-        lappend via_misses "$key lost its V1 via [join [dict get $a0_vias $key] {, }]"
-      }
+      lappend via_misses "$key lost its V1 via [join [dict get $a0_vias $key] {, }]"
     }
   }
 }
@@ -1079,82 +1085,6 @@ if {[llength $via_misses] > 0} {
   error "a1_eco: [llength $via_misses] pins have V1 vias that differ from A0, listed in $reports/a1_pin_vias.txt"
 }
 puts "a1_eco: every pin of the changed nets keeps its A0 V1 vias"
-
-# Write A0's via pads back on the net of the pin under each
-# The pin's net is the one whose pin box overlaps the pad most, which for a
-# moved pin is its new net. Each pad is appended to that net's wire as a
-# rectangle on M1.
-set pad_nets [dict create]
-foreach name $changed_names {
-  foreach iterm [[$block findNet $name] getITerms] {
-    dict set pad_nets $iterm $name
-  }
-}
-set scratch [odb::dbNet_create $block a1_pad_scratch]
-set restored 0
-foreach pad $old_pads {
-  lassign $pad name x y dx1 dy1 dx2 dy2
-  set best $name
-  set best_area 0
-  dict for {iterm pin_net} $pad_nets {
-    set box [$iterm getBBox]
-    set width [expr {min([$box xMax], $x + $dx2) - max([$box xMin], $x + $dx1)}]
-    set height [expr {min([$box yMax], $y + $dy2) - max([$box yMin], $y + $dy1)}]
-    if {$width > 0 && $height > 0 && $width * $height > $best_area} {
-      set best $pin_net
-      set best_area [expr {$width * $height}]
-    }
-  }
-  set net [$block findNet $best]
-  if {$net eq "NULL"} {
-    error "a1_eco: the A0 pad at $x $y of $name lies on no pin of a changed net"
-  }
-  # A net left with no wire shape (a pin alone on its net, whose via the
-  # router dropped) gets its pad as a short M1 segment of the layer's width:
-  # a wire whose only path is a rectangle at a point stops extraction with an
-  # assertion in odb's tmg_conn, as spare_01_chain_43 did in a trial on run
-  # 009's A0.
-  set shapes 0
-  if {[$net getWire] ne "NULL"} {
-    $path_iterator begin [$net getWire]
-    while {[$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        incr shapes
-      }
-    }
-  }
-  if {$shapes == 0} {
-    set width [$m1 getWidth]
-    if {$dx2 - $dx1 != $width || $dy2 - $dy1 <= $width} {
-      error "a1_eco: the A0 pad at $x $y of $name is no vertical M1 segment of width $width"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set centre [expr {$x + ($dx1 + $dx2) / 2}]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [odb::dbWire_create $net]
-    $encoder newPath $m1 ROUTED
-    $encoder addPoint $centre [expr {$y + $dy1 + $width / 2}]
-    $encoder addPoint $centre [expr {$y + $dy2 - $width / 2}]
-    $encoder end
-    puts "a1_eco: the A0 pad at $x $y is the only wire of $best, written as an M1 segment"
-    incr restored
-    continue
-  }
-  set pad_wire [odb::dbWire_create $scratch]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $pad_wire
-  $encoder newPath $m1 ROUTED
-  $encoder addPoint $x $y
-  $encoder addRect $dx1 $dy1 $dx2 $dy2
-  $encoder end
-  [$net getWire] append $pad_wire
-  odb::dbWire_destroy $pad_wire
-  incr restored
-}
-odb::dbNet_destroy $scratch
-puts "a1_eco: $restored A0 via pads written back on M1"
 
 # Fill the rows
 # No cell moved, so the placer should find no gap.
