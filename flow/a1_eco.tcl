@@ -349,10 +349,12 @@ proc net_has_uncut_pin {net inst} {
       }
     }
     dict set uncut_pins $name $uncut
+    if {[llength $uncut] > 0} {
+      puts "a1_eco: [join [lmap iterm $uncut {pin_name $iterm}] { }] on $name: no A0 V1 cut"
+    }
   }
   foreach iterm [dict get $uncut_pins $name] {
     if {[$iterm getInst] ne $inst} {
-      puts "a1_eco: [pin_name $iterm] on $name has no A0 V1 cut, so [$inst getName] is not taken"
       return 1
     }
   }
