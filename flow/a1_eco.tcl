@@ -286,6 +286,134 @@ proc tie_net_fragile {net} {
 # along a track and 36 nm across of a cut on another pin of the same A0 net
 # is not taken; for a flop only D moves.
 set net_cuts [dict create]
+# Can a cut sit one cut width off A0's cut on the same pin?
+# The fences below keep a window of the cut spacing round each A0 cut and
+# cover the rest of the pin. Where the pin ends right at the window's edge,
+# a cut one width (18 nm) off A0's place lies on the pin and clear of every
+# fence: on run 010's A0 the router put the V1 via of spare_10_nand2_5/Y
+# there, 18 nm right of A0's, at the corner of the pin's L. Such a side gets
+# a collar, a V1 fence of one cut past the pin's end that the stray cut would
+# touch, where no A0 cut of any net lies within the cut spacing of it; a
+# gate with a moved pin whose collar would break that is not taken.
+proc point_on_pin {rects x y} {
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    if {$x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+# Every A0 V1 cut by the micron square it lies in, read once
+set all_cuts {}
+proc all_cuts {} {
+  global all_cuts block path_iterator path path_shape
+  if {$all_cuts ne {}} {
+    return $all_cuts
+  }
+  set all_cuts [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $path_iterator begin [$net getWire]
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} continue
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M1"} continue
+        lassign [$shape getViaXY] x y
+        dict lappend all_cuts [list [expr {$x / 1000}] [expr {$y / 1000}]] [list $x $y]
+      }
+    }
+  }
+  return $all_cuts
+}
+# The collars {x1 y1 x2 y2} that a pin needs round its A0 cuts, and whether
+# each is clear of every other A0 cut
+proc pin_collars {iterm cuts} {
+  set m1 [[[ord::get_db] getTech] findLayer M1]
+  set v1 [[[ord::get_db] getTech] findLayer V1]
+  set half [expr {[$v1 getWidth] / 2}]
+  set spacing [$v1 getSpacing]
+  set reach [expr {$half + $spacing}]
+  set rects {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if {$layer eq $m1} {
+      lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  set own [pin_name $iterm]
+  set collars {}
+  foreach cut $cuts {
+    lassign $cut key x y
+    if {$key ne $own} continue
+    foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+      set cx [expr {$x + 2 * $half * $dx}]
+      set cy [expr {$y + 2 * $half * $dy}]
+      set on 1
+      foreach {ox oy} [list 0 0 $half $half $half -$half -$half $half -$half -$half] {
+        if {![point_on_pin $rects [expr {$cx + $ox}] [expr {$cy + $oy}]]} {
+          set on 0
+        }
+      }
+      if {!$on} continue
+      # Is there pin, and so fence, just past the window's edge?
+      set bx [expr {$x + ($reach + 1) * $dx}]
+      set by [expr {$y + ($reach + 1) * $dy}]
+      set beyond 0
+      foreach offset [list 0 $half -$half] {
+        if {[point_on_pin $rects [expr {$bx + $offset * abs($dy)}] [expr {$by + $offset * abs($dx)}]]} {
+          set beyond 1
+        }
+      }
+      if {$beyond} continue
+      # The collar: one cut past the window's edge
+      set near [expr {$reach}]
+      set far [expr {$reach + 2 * $half}]
+      if {$dx != 0} {
+        set xs [list [expr {$x + $near * $dx}] [expr {$x + $far * $dx}]]
+        set collar [list [tcl::mathfunc::min {*}$xs] [expr {$y - $half}] [tcl::mathfunc::max {*}$xs] [expr {$y + $half}]]
+      } else {
+        set ys [list [expr {$y + $near * $dy}] [expr {$y + $far * $dy}]]
+        set collar [list [expr {$x - $half}] [tcl::mathfunc::min {*}$ys] [expr {$x + $half}] [tcl::mathfunc::max {*}$ys]]
+      }
+      lassign $collar c1 c2 c3 c4
+      set clear 1
+      set cut_index [all_cuts]
+      for {set bx [expr {($c1 - $reach) / 1000}]} {$bx <= ($c3 + $reach) / 1000} {incr bx} {
+        for {set by [expr {($c2 - $reach) / 1000}]} {$by <= ($c4 + $reach) / 1000} {incr by} {
+          if {![dict exists $cut_index [list $bx $by]]} continue
+          foreach other [dict get $cut_index [list $bx $by]] {
+            lassign $other ox oy
+            if {$ox == $x && $oy == $y} continue
+            if {$ox + $half > $c1 - $spacing && $ox - $half < $c3 + $spacing
+                && $oy + $half > $c2 - $spacing && $oy - $half < $c4 + $spacing} {
+              set clear 0
+            }
+          }
+        }
+      }
+      lappend collars [list $collar $clear]
+    }
+  }
+  return $collars
+}
+all_cuts
+puts "a1_eco: [llength [concat {*}[dict values $all_cuts]]] A0 V1 cuts indexed"
+proc pin_loose {iterm cuts} {
+  foreach entry [pin_collars $iterm $cuts] {
+    lassign $entry collar clear
+    if {!$clear} {
+      puts "a1_eco: [pin_name $iterm] needs a collar at $collar that would come within the cut spacing of another A0 cut"
+      return 1
+    }
+  }
+  return 0
+}
 proc pins_crowded {inst} {
   global net_cuts
   set flop [string match SDF* [[$inst getMaster] getName]]
@@ -306,6 +434,9 @@ proc pins_crowded {inst} {
       dict set net_cuts $name $cuts
     }
     set own [pin_name $iterm]
+    if {[pin_loose $iterm [dict get $net_cuts $name]]} {
+      return 1
+    }
     foreach a [dict get $net_cuts $name] {
       lassign $a key_a xa ya
       if {$key_a ne $own} continue
@@ -945,6 +1076,7 @@ proc fenced_master_lef {master name fences} {
 set inst_fences [dict create]
 set fence_count 0
 set fenced_pins 0
+set collar_count 0
 foreach name $changed_names {
   foreach iterm [[$block findNet $name] getITerms] {
     set key [pin_name $iterm]
@@ -979,6 +1111,16 @@ foreach name $changed_names {
         incr fence_count
       }
     }
+    foreach entry [pin_collars $iterm [lmap via [dict get $a0_vias $key] {list $key {*}[lrange $via 1 2]}]] {
+      lassign $entry collar clear
+      if {!$clear} {
+        puts "a1_eco: $key gets no collar at $collar, which would come within the cut spacing of another A0 cut"
+        continue
+      }
+      dict lappend inst_fences [$inst getName] [to_master $inst $collar]
+      incr fence_count
+      incr collar_count
+    }
     incr fenced_pins
   }
 }
@@ -1007,7 +1149,7 @@ foreach {inst master copy_name dont_touch} $fenced_insts {
     error "a1_eco: [$inst getName] does not take the fenced copy $copy_name"
   }
 }
-puts "a1_eco: $fence_count V1 fences keep $fenced_pins changed pins on [dict size $inst_fences] instances to A0's via positions"
+puts "a1_eco: $fence_count V1 fences, $collar_count of them collars, keep $fenced_pins changed pins on [dict size $inst_fences] instances to A0's via positions"
 # Pin access is set as in A0's detailed route, so that the router can pick
 # A0's access points and reuse every V1 via recorded above.
 set route_args [list -output_drc $reports/a1_route_drc.rpt -verbose 1]
