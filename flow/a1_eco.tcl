@@ -1167,6 +1167,23 @@ foreach {inst master copy_name dont_touch} $fenced_insts {
 if {$fence_lib ne ""} {
   odb::dbLib_destroy $fence_lib
 }
+# The access points that the router stored on the pins of the fenced copies
+# belong to the copies' library, which is gone: sign-off's router check on
+# run 010's A1 database stopped on them (DRT-1011, access point not found
+# for spare_01_inv_4/A). Every pin of a cell on a changed net loses its
+# stored access points, as the held nets' pins did above.
+set cleared 0
+foreach name $changed_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    foreach other [[$iterm getInst] getITerms] {
+      $other clearPrefAccessPoints
+      incr cleared
+    }
+  }
+}
+puts "a1_eco: stored access points cleared on $cleared pins of the changed nets' cells"
 
 # Give the held nets back their own wires
 foreach {net wire swire} $held {
