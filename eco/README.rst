@@ -108,7 +108,7 @@ Total                26 gates and one scan flop, against a limit of 30
 ==================== ==========================================================
 
 The stage takes each gate from the nearest spare group that still has a free
-gate of the kind, under four rules that keep A0's M1 and let the router
+gate of the kind, under five rules that keep A0's M1 and let the router
 finish:
 
 - A change takes at most 10 cells of one group, so that the moved pins of
@@ -125,6 +125,10 @@ finish:
 - No gate is taken that would change a net with a pin on another instance
   that A0 reaches without a V1 cut (the XOR2 inputs have M2 shapes and are
   reached on M2); routing such a net again could give that pin a new V1 via.
+- Where a moved pin ends right at the edge of the fence window round its A0
+  cut, a cut one width off A0's place would be clear of every fence, so the
+  stage draws a collar, a V1 fence one cut past the pin's end. No gate is
+  taken whose collar would come within the cut spacing of another A0 cut.
 
 Every term is built from register outputs, so the patch does not depend on
 the gate names that ABC chooses. Each flop of the kit mapping has only QN,
