@@ -15,11 +15,13 @@ is built at full size on ASAP7 at 933 MHz.
 A0 is signed off: `signoff run signoff/biu.toml` gave SIGNOFF PASS on the
 final database of run 010 (`runs/010-signoff.rst`), the last whole
 `make signoff`. Run 010 is a clean clone of main with an empty build
-folder, started three times in the same folder after `git pull`, as the
+folder, started four times in the same folder after `git pull`, as the
 record says: synthesis to the shift-mode hold repair with commit f97a85d,
-global route to the final database with aa67a79, and the whole of sign-off
-on that database with c27cf0b. Stages redo only when the content of their
-inputs changes, and those inputs are the same in these commits.
+global route to the final database with aa67a79, and the whole sign-off
+part on that database last with 5050d36 (A0 passed with c27cf0b too).
+Stages redo only when the content of their inputs changes, and those
+inputs are the same in these commits.
+
 A1 is not signed off yet: on run 010's A1 database every check of
 `signoff run signoff/biu_a1.toml` passed but `routing`, which found one M2
 corner-spacing marker between a changed net and a held one on one cell
