@@ -23,7 +23,8 @@ of their inputs changes, so each start found the earlier stages up to date:
    sign-off part of ``make signoff`` on it: A0 passed, and A1 passed every
    check but ``routing``, which could not run (below).
 4. Commit 5050d36, with that fixed: the whole sign-off part again, on the
-   same A0 final database.
+   same A0 final database. A0 passed again, and A1 failed on one router
+   marker (below).
 
 Synthesis to the shift-mode hold repair have the same inputs in all these
 commits, and global route to A0's final database the same in the last
@@ -41,9 +42,10 @@ the global router's congestion map.
 Stage times
 -----------
 
-The flow stages on 8 threads, the router on 14. Global placement and global
+The flow stages on 8 threads, the router on 14. The stages up to global
 route shared the machine with trials of the ECO scripts on run 009's
-databases (4 threads each), so they took longer than in run 009:
+databases and a CI run (4 to 8 threads); global route took 15.9 minutes
+against run 009's 12.7:
 
 ============== ============ ========
 Stage          Time         Start
