@@ -33,8 +33,13 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) lint
 	$(MAKE) xcheck xcheck-selftest
+	$(MAKE) wire-patches-test
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-selftest FLOW_CHECK_DB=build/flow/4_global_place.odb
+
+# Reader of the routed wires' patches, on a DEF written for it and three faulty copies
+wire-patches-test:
+	$(FLOW_OPENROAD) tests/wire_patches_test.tcl
 
 # Whole sign-off: both revisions to GDS, the command on each, then the own scripts
 # A1 is the metal-only ECO on A0's final database. Once A0's final stage is
