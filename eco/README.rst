@@ -146,6 +146,21 @@ You can patch a placed database without routing it with ``make a1-patch
 A1_PATCH_DB=...``, which writes the patched netlist to ``a1_patch.v`` and
 shows that every patch point resolves.
 
+Route
+-----
+
+Only the changed nets are routed, on M2 to M7, and every other net is held
+as fixed special wires so that the router neither moves nor rewrites it.
+The held copy includes each wire's patches, the rectangles that the router
+adds to a via's pad, which odb's path iterator leaves out and which the stage
+reads back from a DEF of the block. Without them the router saw a held pad
+23 nm shorter than it is: run 010's A1 route left an M2 corner-spacing fault
+between the V1 pads of ``u_regs._36_/A1`` (changed) and ``B1`` (held) that
+only sign-off's router check found. Each changed pin's V1 is fenced to A0's
+place, as the rules above describe. After the route, the router's check runs
+again over the changed nets' areas, in sessions of their own that read every
+net as regular, and a marker on a changed net fails the stage.
+
 Checks
 ------
 

@@ -1,6 +1,8 @@
 # A1 metal-only ECO
 
 source flow/settings.tcl
+source flow/wire_patches.tcl
+source flow/route_check.tcl
 set_thread_count $flow_threads
 set a1_in $::env(A1_IN)
 set a1_build $::env(A1_BUILD)
@@ -935,7 +937,9 @@ close $list_file
 # The router moves neighbours of the nets it routes, fixed wires included,
 # and it rewrites every wire of a regular net. Each held net gets its wires
 # copied as special wires, which the router reads as fixed shapes, and its
-# own wire is detached until the route is written.
+# own wire is detached until the route is written. The copy includes the
+# wire's patches, which the path iterator does not give (flow/wire_patches.tcl).
+set patches [wire_patches $a1_build/a1_held.def]
 set held {}
 set boxes 0
 foreach net [$block getNets] {
@@ -970,12 +974,15 @@ foreach net [$block getNets] {
         incr boxes
       }
     }
+    if {[dict exists $patches [$net getName]]} {
+      incr boxes [add_patch_boxes $swire [dict get $patches [$net getName]]]
+    }
     odb::dbWire_detach $wire
   }
   $net setSpecial
   lappend held $net $wire $swire
 }
-puts "a1_eco: [expr {[llength $held] / 3}] nets held with $boxes shapes"
+puts "a1_eco: [expr {[llength $held] / 3}] nets held with $boxes shapes, patches included"
 
 # Route the changed nets on M2 to M7
 # The held nets' pins lose A0's preferred access points above, because the
@@ -1214,6 +1221,17 @@ foreach name $changed_names {
 }
 puts "a1_eco: $markers router markers on the changed nets, [llength $open_nets] changed nets without wires"
 
+# Check the changed nets against every neighbour, in sessions of their own
+# The router saw the held nets as fixed special shapes; the fresh check
+# (flow/route_check.tcl) reads every net as regular. A marker on a changed
+# net fails the stage like a router marker.
+set check_nets [dict create]
+foreach name $changed_names {
+  dict set check_nets $name 1
+}
+set check_faulty [route_check $a1_build/a1_check.odb $reports/a1_check $check_nets check_found check_edges]
+puts "a1_eco: the fresh check found $check_found markers on the changed nets ([dict size $check_faulty] nets named), $check_edges at its tile edges left out"
+
 # Require every pin to keep A0's V1 vias
 # A new, moved or lost V1 via changes M1, which the ECO must not. A via at
 # A0's place has A0's M1 pad, so M1 needs nothing written back.
@@ -1267,11 +1285,11 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_cells $a1_build/6_final.v
 puts "a1_eco: written 6_final.odb, .def and .v in $a1_build"
 # Stop on an unclean route unless the router was capped for a trial
-if {[llength $open_nets] > 0 || $markers > 0} {
+if {[llength $open_nets] > 0 || $markers > 0 || $check_found > 0} {
   if {[info exists ::env(A1_ROUTE_PASSES)] && $::env(A1_ROUTE_PASSES) ne ""} {
-    puts "a1_eco: trial route written with $markers markers and [llength $open_nets] open changed nets"
+    puts "a1_eco: trial route written with $markers router markers, $check_found markers of the fresh check and [llength $open_nets] open changed nets"
   } else {
-    error "a1_eco: the route of the changed nets is not clean, see $reports/a1_route_drc.rpt"
+    error "a1_eco: the route of the changed nets is not clean, see $reports/a1_route_drc.rpt and $reports/a1_check_*.rpt"
   }
 }
 

@@ -2,6 +2,8 @@
 
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/wire_patches.tcl
+source flow/route_check.tcl
 set_thread_count $flow_threads
 set reports $flow_build/reports
 file mkdir $reports
@@ -23,22 +25,6 @@ if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $::env(FLOW_ECO_SPEF)
   puts "eco: extracted $::env(FLOW_ECO_EXTRACT) to $::env(FLOW_ECO_SPEF)"
-  exit
-}
-
-# Check a written database with the router's own check, in a session of its own
-# In the session that routed, the check reads the router's own copy of the
-# block, in which the held nets were fixed special shapes, and on run 007's
-# route it found nothing where a fresh session found 12 markers.
-if {[info exists ::env(FLOW_ECO_CHECK)]} {
-  read_db $::env(FLOW_ECO_CHECK)
-  # One check over one box: each call of the check reads the whole block
-  # into the router again without freeing the last copy, so on run 009's
-  # route a second area took the session to 36.7 GB and the kernel killed
-  # it.
-  drt::check_drc -box $::env(FLOW_ECO_CHECK_BOX) -output_file $::env(FLOW_ECO_CHECK_REPORT) \
-    -marker_name eco_check
-  puts "eco: checked the box $::env(FLOW_ECO_CHECK_BOX) of $::env(FLOW_ECO_CHECK)"
   exit
 }
 
@@ -243,6 +229,7 @@ foreach inst $locked {
 # pins of one cell. Each new cell that such a wire crosses is moved to the
 # nearest free place within 5 um and three rows where none does, in the
 # orientation of its row; a cell with no such place stays where it is.
+# The wires' patches count as wires (flow/wire_patches.tcl).
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -287,9 +274,18 @@ foreach blockage [$block getBlockages] {
   row_ranges_add occupied [$box yMin] [$box yMax] [list [$box xMin] [$box xMax] ""]
 }
 set wires_in_row [dict create]
+set route_patches [wire_patches $flow_build/5_4_eco_patches.def]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
   set name [$net getName]
+  if {[dict exists $route_patches $name]} {
+    foreach patch [dict get $route_patches $name] {
+      lassign $patch layer x1 y1 x2 y2
+      if {$layer in {M1 M2}} {
+        row_ranges_add wires_in_row $y1 $y2 [list $x1 $x2 $name]
+      }
+    }
+  }
   $path_iterator begin [$net getWire]
   while {[$path_iterator getNextPath $path]} {
     while {[$path_iterator getNextShape $path_shape]} {
@@ -439,23 +435,31 @@ dict for {name flag} $changed_instances {
   set box [[$block findInst $name] getBBox]
   lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-proc crosses_changed_cell {wire} {
-  global path_iterator path path_shape changed_boxes
-  $path_iterator begin $wire
+proc crosses_changed_cell {net} {
+  global path_iterator path path_shape changed_boxes route_patches
+  set rects {}
+  $path_iterator begin [$net getWire]
   while {[$path_iterator getNextPath $path]} {
     while {[$path_iterator getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} continue
       if {[[$shape getTechLayer] getName] ni {M1 M2}} continue
-      set x1 [$shape xMin]
-      set y1 [$shape yMin]
-      set x2 [$shape xMax]
-      set y2 [$shape yMax]
-      foreach box $changed_boxes {
-        lassign $box bx1 by1 bx2 by2
-        if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
-          return 1
-        }
+      lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  if {[dict exists $route_patches [$net getName]]} {
+    foreach patch [dict get $route_patches [$net getName]] {
+      if {[lindex $patch 0] in {M1 M2}} {
+        lappend rects [lrange $patch 1 4]
+      }
+    }
+  }
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    foreach box $changed_boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+        return 1
       }
     }
   }
@@ -472,7 +476,7 @@ foreach net [$block getNets] {
       set changed 1
     }
   }
-  if {!$changed && [crosses_changed_cell [$net getWire]]} {
+  if {!$changed && [crosses_changed_cell $net]} {
     set changed 1
     incr crossing
   }
@@ -509,12 +513,15 @@ step_done "incremental global route"
 # shapes, and its own wire is detached until the route is written. Its pins
 # lose their stored access points, which the router's own pin access pass
 # would otherwise replace and then fail to write back, and its guides, so
-# that the router leaves it alone.
+# that the router leaves it alone. The copy includes the wire's patches,
+# which the path iterator does not give (flow/wire_patches.tcl): without
+# them the router sees a held via's pad smaller than it is.
 set held {}
 proc hold_others {route_nets} {
   global block held path_iterator path path_shape
   set held {}
   set boxes 0
+  set patches [wire_patches $::flow_build/5_4_eco_held.def]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $route_nets [$net getName]]} continue
     $net clearGuides
@@ -547,12 +554,15 @@ proc hold_others {route_nets} {
           incr boxes
         }
       }
+      if {[dict exists $patches [$net getName]]} {
+        incr boxes [add_patch_boxes $swire [dict get $patches [$net getName]]]
+      }
       odb::dbWire_detach $wire
     }
     $net setSpecial
     lappend held $net $wire $swire
   }
-  puts "eco: [expr {[llength $held] / 3}] nets held with $boxes shapes"
+  puts "eco: [expr {[llength $held] / 3}] nets held with $boxes shapes, patches included"
 }
 
 # Give a held net back its own wire, or every held net
@@ -642,155 +652,12 @@ proc route_round {round route_nets global} {
 # Against held nets the router reads fixed special shapes, and on run 007's
 # route it left end-of-line and corner spacing faults on M4 between four
 # rerouted nets and their neighbours that it did not report, while
-# sign-off's check found them. The router's own check runs on each cluster
-# of the routed nets' pin boxes, widened by 3 um, with every net regular
-# again, on the database written for it and read in a session of its own. A
-# marker that names a routed net puts that net into the next round.
+# sign-off's check found them. The router's own check runs in sessions of
+# their own (flow/route_check.tcl), and a marker that names a routed net
+# puts that net into the next round.
 proc check_round {round route_nets} {
-  global block reports
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {3 * $dbu}]
-  set boxes {}
-  dict for {name flag} $route_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getTermCount] < 2} continue
-    set box [$net getTermBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  # Merge overlapping boxes
-  set merged 1
-  while {$merged} {
-    set merged 0
-    set result {}
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      set index 0
-      set joined 0
-      foreach other $result {
-        lassign $other ox1 oy1 ox2 oy2
-        if {$x1 <= $ox2 && $x2 >= $ox1 && $y1 <= $oy2 && $y2 >= $oy1} {
-          lset result $index [list [expr {min($x1, $ox1)}] [expr {min($y1, $oy1)}] \
-            [expr {max($x2, $ox2)}] [expr {max($y2, $oy2)}]]
-          set joined 1
-          set merged 1
-          break
-        }
-        incr index
-      }
-      if {!$joined} {
-        lappend result $box
-      }
-    }
-    set boxes $result
-  }
-  set faulty [dict create]
-  set found 0
-  set database $::flow_build/5_4_eco_check.odb
-  write_db $database
-  # Each session of the check runs it once (see above). The check of the
-  # whole block took a session past 44 GB on run 009's route, so the block is
-  # cut into six tiles, and each tile that meets an area is checked in a
-  # session of its own over the box round the areas' parts inside it. Every
-  # marker that touches a routed net counts, wherever it lies.
-  set die [$block getDieArea]
-  set columns 3
-  set rows 2
-  set tile_width [expr {([$die xMax] - [$die xMin] + $columns - 1) / $columns}]
-  set tile_height [expr {([$die yMax] - [$die yMin] + $rows - 1) / $rows}]
-  set files {}
-  set checked 0
-  for {set column 0} {$column < $columns} {incr column} {
-    for {set row 0} {$row < $rows} {incr row} {
-      set tx1 [expr {[$die xMin] + $column * $tile_width}]
-      set ty1 [expr {[$die yMin] + $row * $tile_height}]
-      set tx2 [expr {min([$die xMax], $tx1 + $tile_width)}]
-      set ty2 [expr {min([$die yMax], $ty1 + $tile_height)}]
-      set union {}
-      foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        set x1 [expr {max($x1, $tx1)}]
-        set y1 [expr {max($y1, $ty1)}]
-        set x2 [expr {min($x2, $tx2)}]
-        set y2 [expr {min($y2, $ty2)}]
-        if {$x1 >= $x2 || $y1 >= $y2} continue
-        if {$union eq {}} {
-          set union [list $x1 $y1 $x2 $y2]
-        } else {
-          lassign $union ux1 uy1 ux2 uy2
-          set union [list [expr {min($ux1, $x1)}] [expr {min($uy1, $y1)}] \
-            [expr {max($ux2, $x2)}] [expr {max($uy2, $y2)}]]
-        }
-      }
-      if {$union eq {}} continue
-      set file $reports/eco_check_${round}_${column}_$row.rpt
-      file delete $file
-      exec env FLOW_ECO_CHECK=$database FLOW_ECO_CHECK_BOX=$union FLOW_ECO_CHECK_REPORT=$file \
-        openroad -exit -no_init -threads $::flow_threads [info script] >@ stdout 2>@ stderr
-      if {![file exists $file]} {
-        error "eco: the check of round $round wrote no report $file"
-      }
-      lappend files $file
-      incr checked
-      puts "eco: check $round over $union in tile $column $row"
-    }
-  }
-  file delete $database
-  puts "eco: check $round over [llength $boxes] areas in $checked tiles"
-  set text ""
-  foreach file $files {
-    set report [open $file]
-    append text [read $report] \n
-    close $report
-  }
-  # A bare check also reports false markers at the edges of its own tiles,
-  # which are seven global routing cells wide from the block's origin: on
-  # run 009's clean route (0 markers from the router) a fresh check of one
-  # sixth of the block found 223 markers, every one within 42 nm of a tile
-  # edge. Markers within 50 nm of a tile edge are counted apart and left out.
-  set grid_x [[$block getGCellGrid] getGridX]
-  set tile_origin [expr {[lindex $grid_x 0] / double($dbu)}]
-  set tile_step [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0]) / double($dbu)}]
-  set edge_um 0.05
-  set at_edges 0
-  set srcs ""
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {[string match "srcs:*" $line]} {
-      set srcs $line
-      continue
-    }
-    if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x1 y1 x2 y2]} continue
-    set near 0
-    foreach {low high} [list $x1 $x2 $y1 $y2] {
-      set edge [expr {$tile_origin + round((($low + $high) / 2.0 - $tile_origin) / $tile_step) * $tile_step}]
-      if {$low - $edge_um <= $edge && $edge <= $high + $edge_um} {
-        set near 1
-      }
-    }
-    set names [regexp -all -inline {net:(\S+)} $srcs]
-    set names [lmap {match name} $names {set name}]
-    set srcs ""
-    if {$near} {
-      incr at_edges
-      continue
-    }
-    set touched 0
-    foreach name $names {
-      if {[dict exists $route_nets $name]} {
-        set touched 1
-      }
-    }
-    if {$touched} {
-      incr found
-      foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
-          dict set faulty $name 1
-        }
-      }
-    }
-  }
+  global reports
+  set faulty [route_check $::flow_build/5_4_eco_check.odb $reports/eco_check_$round $route_nets found at_edges]
   puts "eco: check $round: $at_edges markers at the check's tile edges left out"
   puts "eco: check $round: $found markers on routed nets, [dict size $faulty] nets to route again"
   return $faulty
