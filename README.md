@@ -81,7 +81,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/biu.toml --only lock,design,bench,coverage,mutants`,
 the Verilator lint, the four-state check after reset with its fault test,
-then the flow through global placement with `signoff run --early` on the
+the self-test of the reader of routed wires' patches (four case DEFs in
+`tests/cases/`), then the flow through global placement with `signoff run --early` on the
 placed database and the floorplan check, and the floorplan check's own fault
 test.
 
