@@ -103,7 +103,7 @@ First review
        the 20 worst ``clk`` paths all start at the ordering unit's ready
        vector, and no ready input is among them. Bench throughput goals
        (pass). Run 004 after global routing: worst setup slack +1.4 ps over
-       every path, the AXI ports included. Sign-off run 010 on the final,
+       every path, the AXI ports included. Sign-off run 011 on the final,
        extracted database: setup +19.7 ps at SS over every path, the AXI
        ports included (pass).
    * - DR-11
@@ -114,7 +114,7 @@ First review
        moves to cycle 6.
      - Flow timing after global routing in run 002, where no ``axi_w*``
        path is among the 20 worst ``clk`` paths; bench figure
-       ``nre_first_w_cycles`` (6, pass). Sign-off run 010 on the final
+       ``nre_first_w_cycles`` (6, pass). Sign-off run 011 on the final
        database: ``slack`` passes at every corner in both modes, the
        ``axi_w*`` ports included.
    * - DR-12
@@ -122,7 +122,7 @@ First review
      - The kit's Liberty gives a macro about 5 mW, so the IR check would run
        on 5.9 mW per macro instead of 0.9 mW.
      - Sign-off gets a timing-identical view without power tables.
-     - Sign-off run 010, ``power`` (pass, 35.16 mW at TT on the workload,
+     - Sign-off run 011, ``power`` (pass, 35.16 mW at TT on the workload,
        of which 16.23 mW are the 18 macros at 0.9 mW) and ``ir`` (pass,
        1.54%, against 3%, with the M5 straps every 8.1 um).
    * - DR-13
@@ -131,7 +131,7 @@ First review
        keep-out.
      - Macro spacing set by script at about 1 um, south strip clear.
      - Floorplan check in CI (passes, and catches a turned macro); the
-       global route of run 010 has no overflow, and sign-off's ``routing``
+       global route of run 011 has no overflow, and sign-off's ``routing``
        and ``drc`` on its final database find no marker.
 
 Second review

@@ -122,9 +122,9 @@ three straps east of x = 150.204 um stop at y = 108.704 um, below the
 keep-out. You must connect the chip's grid to every strap.
 
 The block may take at most 3% of the supply as static IR drop on each rail,
-counted from its M9 pins. The run record *Sign-off run 006* gives 1.94% on
-``VDD`` and 1.52% on ``VSS`` at 34.55 mW (TT, on the workload). The rest of the drop
-budget belongs to the chip.
+counted from its M9 pins. The run record *Sign-off run 011: release 1.0*
+gives 1.49% on ``VDD`` and 1.54% on ``VSS`` for A0 at 35.16 mW (TT, on the
+workload). The rest of the drop budget belongs to the chip.
 
 Views
 -----
@@ -201,12 +201,13 @@ Estimates
 
 The register-file macro has a typical view only, and every corner uses it.
 Figures that depend on the macro are therefore estimates: the SS and FF
-timing inside the block behind the macros, the power of 34.55 mW, of which
+timing inside the block behind the macros, the power of 35.16 mW, of which
 16.23 mW are the 18 macros at the specification's 0.9 mW each, and the IR
-drop derived from that power (all from *Sign-off run 006*).
+drop derived from that power (all for A0 from *Sign-off run 011: release
+1.0*).
 
-Revision A0 is not signed off. Run 006 left 3,118 routing
-violations, a setup slack of -42.1 ps at SS and a removal slack of -45.7 ps
-at the reset synchronizer in shift mode. A1 is a metal-only change of A0, so
-its cells stay those of A0, and ``make handoff-a1`` builds every view again
+Both revisions are signed off on the databases of *Sign-off run 011:
+release 1.0*: A0 with setup +19.7 ps at SS and hold +8.3 ps at FF, A1 with
+setup +12.5 ps and hold +8.3 ps. A1 is a metal-only change of A0, so its
+cells stay those of A0, and ``make handoff-a1`` builds every view again
 from its own database.

@@ -13,3 +13,4 @@ run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell area um2,
 008-route,5fa5f97,global route (router killed for want of memory after pass 0),16.3,0.0,14.5,0,20226 after router pass 0,,
 009-signoff,a0e9196,sign-off (release run; the ECO stage left 5 M2 corner markers),19.7,0.0,8.3,0,5,10764.3,79009
 010-signoff,5050d36,sign-off (release run; A0 SIGNOFF PASS; A1 one router marker),19.7,0.0,8.3,0,0,10764.0,79008
+011-signoff,ff42c0b,sign-off (release run 1.0; A0 and A1 SIGNOFF PASS),19.7,0.0,8.3,0,0,10764.0,79008

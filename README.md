@@ -8,56 +8,59 @@ out as AXI4 bursts of one or two lines. Merge timeout and enables sit behind an
 AHB-Lite port on the asynchronous 250 MHz fabric clock. The block is flat and
 is built at full size on ASAP7 at 933 MHz.
 
-![final layout, run 010](runs/010-signoff.png)
+![final layout, run 011](runs/011-signoff.png)
+
+## Release 1.0
+
+Release 1.0 is commit ff42c0b. Run 011 (the run record *Sign-off run 011:
+release 1.0*) is one `make signoff` in a clean clone of main at that commit
+with an empty build folder, started once: it built A0 from the RTL to GDS, A1's sources,
+synthesis and metal-only ECO on A0's final database, and then gave
+SIGNOFF PASS for both `signoff/biu.toml` (A0) and `signoff/biu_a1.toml`
+(A1), and a pass for every own script: scan shift, four-state check,
+spares, floorplan, layer compare (the 20 base layers of A0 and A1
+identical) and the spare count (3 and 27 spare cells for the two changes,
+limit 30). `signoff/pending` is empty. `make handoff` then built the views
+of both revisions in the same folder. The commits after ff42c0b change
+documents only.
 
 ## Status
 
-A0 is signed off: `signoff run signoff/biu.toml` gave SIGNOFF PASS on the
-final database of run 010 (`runs/010-signoff.rst`), the last whole
-`make signoff`. Run 010 is a clean clone of main with an empty build
-folder, started four times in the same folder after `git pull`, as the
-record says: synthesis to the shift-mode hold repair with commit f97a85d,
-global route to the final database with aa67a79, and the whole sign-off
-part on that database last with 5050d36 (A0 passed with c27cf0b too).
-Stages redo only when the content of their inputs changes, and those
-inputs are the same in these commits.
-
-A1 is not signed off yet: on run 010's A1 database every check of
-`signoff run signoff/biu_a1.toml` passed but `routing`, which found one M2
-corner-spacing marker between a changed net and a held one on one cell
-(`signoff/pending` gives it with its cause). The base-layer compare of A0
-and A1 is clean, and both revisions have hand-off views.
+Both revisions are signed off on run 011's databases. The table gives
+every target against run 011's figures; where a row names A1, the figure
+is A1's, and otherwise A0's (A1 gave the same unless its row says so).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Stores accepted per cycle, copy loop | 100% | 100% | run 010, sign-off `bench` |
-| Drain, lines that cannot pair | 2.0 cycles/line | 2.000 | run 010, sign-off `bench` |
-| Drain, B 2 x SLOTS after AW (no goal) | none | 2.375 | run 010, sign-off `bench` |
-| Device-nGnRE store to first W beat | 7 cycles | 6 | run 010, sign-off `bench` |
-| Last B to DSB completion | 4 cycles | 4 | run 010, sign-off `bench` |
-| RTL lines and branches covered | 90% | 100%, 100% | run 010, sign-off `coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | run 010, sign-off `mutants` |
-| Cells at synthesis (SLOTS = 8) | about 50,000 planned, corrected to 65,000 to 68,000 | 70,797 by sign-off's count (70,815 by the synthesis report), of which 4,265 are reset gates | run 010, see the specification, section Size |
-| Outline | 50% starting utilization, fixed at the freeze | 177.660 x 137.160 um (24,367.8 um2); 51.3% with the reset gates | run 010, floorplan check |
-| Setup slack after global route, SS, clock trees built | 0 | +16.3 ps | run 010 |
-| Global route overflow | 0 | 0 | run 010 |
-| Detailed routing | no violation | 0 markers (main route clean after seven passes; the ECO stage's 90 nets clean) | run 010, sign-off `routing` |
-| Setup slack on the routed database, SS | 0 | +19.7 ps | run 010, sign-off `slack` |
-| Hold slack, FF, func and shift | 0 | +8.3 ps in both modes | run 010, sign-off `slack` |
-| Removal slack in shift mode | 0 | met | run 010, sign-off `slack` |
-| Slew and load | 0.32 ns | no pin over | run 010, sign-off `electrical` |
-| Clock slew, TT | 60 ps | 36.9 ps | run 010, sign-off `clocks` |
-| Port skew | 53.6 ps | 48.0 ps | run 010, sign-off `clocks` |
-| DRC and LVS | no class beyond a stock block's | none; LVS pass | run 010, sign-off `drc` and `lvs` |
-| Cells after routing | 100,000 at most | 79,008 | run 010 |
-| Spare share and farthest cell | 3%, 15 um | 3.38%, 13.74 um | run 010, spare check |
-| Power, TT workload | none given | 35.16 mW (macros 16.23 mW, an estimate) | run 010, sign-off `power` |
-| Static IR drop | 3% | 1.54% | run 010, sign-off `ir` |
-| Four-state check on the netlists | no unknown control output | pass on the synthesized, stitched and final netlists | run 010 |
-| Scan shift simulation | every chain shifts | pass, A0 and A1 | run 010 |
-| Hand-off views | A0 and A1 | both built by `make handoff` on run 010's databases, and their own check passed (24 items each) | run 010 |
-| A1 stepping | signed off, base layers equal | 3 and 27 spare cells (limit 30), no cell added or moved, the 20 base layers identical to A0's, `frozen` and `equiv` pass, setup +9.0 ps; 1 router marker (M2 corner spacing), so not signed off | run 010 |
-| Signed off | SIGNOFF PASS | A0: SIGNOFF PASS (28 checks passed, 6 not applicable). A1: SIGNOFF FAIL on `routing` only (28 checks passed), the one marker now listed as pending | run 010 |
+| Stores accepted per cycle, copy loop | 100% | 100% | run 011, sign-off `bench` |
+| Drain, lines that cannot pair | 2.0 cycles/line | 2.000 | run 011, sign-off `bench` |
+| Drain, B 2 x SLOTS after AW (no goal) | none | 2.375 | run 011, sign-off `bench` |
+| Device-nGnRE store to first W beat | 7 cycles | 6 | run 011, sign-off `bench` |
+| Last B to DSB completion | 4 cycles | 4 | run 011, sign-off `bench` |
+| The same bench figures on A1 | as above | 100%, 2.000, 2.375, 6, 4 | run 011, `signoff/biu_a1.toml` `bench` |
+| RTL lines and branches covered | 90% | 100%, 100% | run 011, sign-off `coverage` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | run 011, sign-off `mutants` |
+| Cells at synthesis (SLOTS = 8) | about 50,000 planned, corrected to 65,000 to 68,000 | 70,797 by sign-off's count (70,815 by the synthesis report), of which 4,265 are reset gates | run 011, see the specification, section Size |
+| Outline | 50% starting utilization, fixed at the freeze | 177.660 x 137.160 um (24,367.8 um2); 51.3% with the reset gates | run 011, floorplan check |
+| Setup slack after global route, SS, clock trees built | 0 | +16.3 ps | run 011 |
+| Global route overflow | 0 | 0 | run 011 |
+| Detailed routing | no violation | 0 markers, A0 and A1 (A0: main route clean after seven passes, the ECO stage's 90 nets clean; A1: the 81 changed nets clean after four passes, and the fresh check of them clean) | run 011, sign-off `routing` |
+| Setup slack on the routed database, SS | 0 | +19.7 ps (A1: +12.5 ps, on the path to the new status flop) | run 011, sign-off `slack` |
+| Hold slack, FF, func and shift | 0 | +8.3 ps in both modes | run 011, sign-off `slack` |
+| Removal slack in shift mode | 0 | met | run 011, sign-off `slack` |
+| Slew and load | 0.32 ns | no pin over | run 011, sign-off `electrical` |
+| Clock slew, TT | 60 ps | 36.9 ps | run 011, sign-off `clocks` |
+| Port skew | 53.6 ps | 48.0 ps | run 011, sign-off `clocks` |
+| DRC and LVS | no class beyond a stock block's | none; LVS pass | run 011, sign-off `drc` and `lvs` |
+| Cells after routing | 100,000 at most | 79,008 | run 011 |
+| Spare share and farthest cell | 3%, 15 um | 3.38%, 13.74 um | run 011, spare check |
+| Power, TT workload | none given | 35.16 mW (macros 16.23 mW, an estimate) | run 011, sign-off `power` |
+| Static IR drop | 3% | 1.54% | run 011, sign-off `ir` |
+| Four-state check on the netlists | no unknown control output | pass on A0's synthesized, stitched and final netlists and on A1's final netlist | run 011 |
+| Scan shift simulation | every chain shifts | pass, A0 and A1 | run 011 |
+| Hand-off views | A0 and A1 | both built by `make handoff` on run 011's databases, each model in a session of its own, and their own check passed (24 items each) | run 011 |
+| A1 stepping | signed off, base layers equal | signed off: 3 and 27 spare cells (limit 30), no cell added, removed, moved or resized, the 20 base layers identical to A0's, `frozen` and `equiv` pass | run 011 |
+| Signed off | SIGNOFF PASS | A0: SIGNOFF PASS (28 checks passed, 6 not applicable). A1: SIGNOFF PASS (29 checks passed, 5 not applicable) | run 011 |
 
 The RTL is frozen from commit bbebdf9 on, as the specification describes in
 section RTL freeze.
