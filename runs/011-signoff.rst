@@ -21,8 +21,8 @@ has such a patch, 23 nm to its left, so the router saw the pad's corner
 26 nm from the corner of the A1 pad of the changed net ``_61192_``, where
 20 nm is enough, while it is in fact 17 nm away. In A0 the router had
 given the A1 pad a patch of its own, which the A1 route did not need as far
-as it could see. The M2 and via shapes of both nets round the marker were
-the same in A0 and A1.
+as it could see. The paths and vias of both nets round the marker were
+the same in A0 and A1; only A0's patch on the A1 pad was gone.
 
 - ``flow/wire_patches.tcl`` reads every patch back from a DEF of the block
   (odb's Tcl interface gives no other access to them), and stops on a RECT
@@ -61,9 +61,10 @@ Stage times
 -----------
 
 The flow stages on 8 threads and the router on 14. A CI run (8 threads)
-shared the machine during synthesis to global placement, and trials of the
-ECO stages and of sign-off's router check (4 threads) from placement into
-the first pass of the detailed route:
+shared the machine during synthesis to global placement, and the trials
+above (the final stage, the A1 ECO and sign-off's router check on trial
+databases, 4 threads) from placement into the first pass of the detailed
+route:
 
 ============== ============
 Stage          Time
@@ -91,8 +92,10 @@ sign-off (1,062 s) beside A1's own scripts, and A1's sign-off (1,108 s).
 A0
 --
 
-Synthesis to the detailed route gave run 010's figures to the digit, as
-their inputs are the same: the router ended clean after seven passes::
+Synthesis to global route gave run 010's figures to the digit, as their
+inputs are the same (the global route stage's log lines are identical:
+setup -59.4 ps before and +16.3 ps after repair at SS, no overflow), and
+the router again ended clean after seven passes::
 
    20,226 -> 2,581 -> 1,654 -> 15 -> 1 -> 1 -> 0 violations
 
@@ -180,6 +183,31 @@ Mutants caught, all and control          28/30, 20/20    28/30, 20/20    28/30, 
 The IR drop is 1.49% on ``VDD`` and 1.54% on ``VSS`` (A0). ``--record``
 wrote the figures of both configurations to ``runs/signoff.csv``.
 
+Release bars
+------------
+
+After ``make signoff``, ``signoff run --release -j 6`` ran on the same
+databases, each configuration with its own ``--out`` folder, so that an
+open item would fail. With ``signoff/pending`` empty and no ``[[fault]]``
+listed, A0 gave::
+
+   PASS  routing      5 of 5 items passed, 877 s
+   PASS  drc          3 of 3 items passed, 921 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS biu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and A1 gave::
+
+   PASS  frozen       6 of 6 items passed, 232 s
+   PASS  routing      5 of 5 items passed, 730 s
+   PASS  drc          3 of 3 items passed, 985 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS biu_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+With ``--release`` the ``record`` check runs too (it was not applicable
+under ``--record``): it found each run's main figures within 2% of those
+that ``make signoff`` had written to ``runs/signoff.csv``.
+
 Hand-off views
 --------------
 
@@ -197,4 +225,4 @@ Not checked
 - The mutant run draws its mutants with sign-off's default seed; no other
   draw was run.
 - The figures that rest on the macro's typical-only view are estimates, as
-  the specification and ``doc/integration.rst`` (section Estimates) say.
+  the specification and the integration notes (section Estimates) say.

@@ -20,9 +20,10 @@ SIGNOFF PASS for both `signoff/biu.toml` (A0) and `signoff/biu_a1.toml`
 (A1), and a pass for every own script: scan shift, four-state check,
 spares, floorplan, layer compare (the 20 base layers of A0 and A1
 identical) and the spare count (3 and 27 spare cells for the two changes,
-limit 30). `signoff/pending` is empty. `make handoff` then built the views
-of both revisions in the same folder. The commits after ff42c0b change
-documents only.
+limit 30). `signoff/pending` is empty. After it, `signoff run --release`
+on the same databases also gave SIGNOFF PASS for both, and `make handoff`
+built and checked the views of both revisions in the same folder. The
+commits after ff42c0b change documents only.
 
 ## Status
 
@@ -60,7 +61,7 @@ is A1's, and otherwise A0's (A1 gave the same unless its row says so).
 | Scan shift simulation | every chain shifts | pass, A0 and A1 | run 011 |
 | Hand-off views | A0 and A1 | both built by `make handoff` on run 011's databases, each model in a session of its own, and their own check passed (24 items each) | run 011 |
 | A1 stepping | signed off, base layers equal | signed off: 3 and 27 spare cells (limit 30), no cell added, removed, moved or resized, the 20 base layers identical to A0's, `frozen` and `equiv` pass | run 011 |
-| Signed off | SIGNOFF PASS | A0: SIGNOFF PASS (28 checks passed, 6 not applicable). A1: SIGNOFF PASS (29 checks passed, 5 not applicable) | run 011 |
+| Signed off | SIGNOFF PASS | A0: SIGNOFF PASS (28 checks passed, 6 not applicable). A1: SIGNOFF PASS (29 checks passed, 5 not applicable). With `--release`: both SIGNOFF PASS | run 011 |
 
 The RTL is frozen from commit bbebdf9 on, as the specification describes in
 section RTL freeze.
