@@ -14,8 +14,9 @@ is built at full size on ASAP7 at 933 MHz.
 
 Release 1.0 is commit ff42c0b. Run 011 (the run record *Sign-off run 011:
 release 1.0*) is one `make signoff` in a clean clone of main at that commit
-with an empty build folder, started once: it built A0 from the RTL to GDS, A1's sources,
-synthesis and metal-only ECO on A0's final database, and then gave
+with an empty build folder, started once: it built A0 from the RTL to GDS,
+A1's sources, synthesis and metal-only ECO on A0's final database, and then
+gave
 SIGNOFF PASS for both `signoff/biu.toml` (A0) and `signoff/biu_a1.toml`
 (A1), and a pass for every own script: scan shift, four-state check,
 spares, floorplan, layer compare (the 20 base layers of A0 and A1
@@ -28,8 +29,8 @@ commits after ff42c0b change documents only.
 ## Status
 
 Both revisions are signed off on run 011's databases. The table gives
-every target against run 011's figures; where a row names A1, the figure
-is A1's, and otherwise A0's (A1 gave the same unless its row says so).
+every target against run 011's figures: A0's, and A1's where a row names
+A1. The run record lists A1's other figures beside A0's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
