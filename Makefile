@@ -29,10 +29,10 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
 # CI: function checks with mutants, the 8533 grade's lock, design and bench
-# checks, then the flow through global placement
+# checks and its drain patch proof, then the flow through global placement
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) grade-bench
+	$(MAKE) grade-bench grade-equiv
 	$(MAKE) lint
 	$(MAKE) xcheck xcheck-selftest
 	$(MAKE) wire-patches-test

@@ -16,7 +16,7 @@ GRADE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 GRADE_MAKE = env BIU_GRADE=$(GRADE) $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_FLOW) \
   FLOW_THREADS=$(GRADE_THREADS) ROUTE_THREADS=$(GRADE_ROUTE_THREADS) FLOW_RTL="$(GRADE_RTL)"
 
-.PHONY: grade-sources grade-flow grade-bench signoff-8533 grade-check-floorplan xcheck-grade-netlists
+.PHONY: grade-sources grade-equiv grade-flow grade-bench signoff-8533 grade-check-floorplan xcheck-grade-netlists
 
 # Copy and patch the A1 sources, apply the grade's own RTL patch, then set
 # the grade's clock. The grade's patch restructures the drain's pair decision
@@ -36,6 +36,20 @@ grade-sources: $(GRADE_RTL_PATCH)
 # grade's sources
 grade-bench: grade-sources
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_BUILD)/signoff_bench
+
+# Prove the patched drain equal to the frozen one wherever the age order over
+# ready entries is total, and see the proof fail on a patch without the
+# issue-order term
+grade-equiv:
+	bash tests/grade_drain_equiv.sh $(GRADE_RTL_PATCH)
+	@if GRADE_DRAIN_EQUIV_WORK=build/grade_drain_equiv_bad bash tests/grade_drain_equiv.sh \
+	    tests/cases/grade_drain_bad.patch > build/grade_drain_equiv_bad.log 2>&1; then \
+	  echo "grade-equiv: FAIL, the proof passed tests/cases/grade_drain_bad.patch"; exit 1; \
+	elif grep -q 'grade_drain_equiv: counterexample' build/grade_drain_equiv_bad.log; then \
+	  echo "grade-equiv: the bad patch gives a counterexample, as it must"; \
+	else \
+	  tail -n 5 build/grade_drain_equiv_bad.log; echo "grade-equiv: FAIL, the bad patch failed without a counterexample"; exit 1; \
+	fi
 
 # Run the flow to GRADE_STAGE in the grade's folder
 grade-flow: grade-sources
