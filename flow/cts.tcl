@@ -304,16 +304,12 @@ foreach net [$block getNets] {
   dict lappend parent_leaves [[$buffer findITerm A] getNet] $net
 }
 # The regrouping is for slew only. Where no clock pin is over the limit, the
-# gated trees stay as built: on the 8533 grade's first trial (run 013) no pin
-# was over, and regrouping them widened the late spread of register clock
-# arrivals from 19.4 to 38.7 ps, which the worst setup paths then paid. The
-# wide leaves of the clustered trees are still cut alone, since estimates
-# miss their slew: on run 014, which left every leaf as built, a leaf of the
-# register tree spanning 72 um read 58.9 ps at SS on estimates and 108.9 ps
-# at TT once routed. Cutting one leaf alone leaves the other leaves as built.
-set regroup_gated [expr {$pins_over > 0}]
-if {!$regroup_gated} {
-  puts "cts: no clock pin over the slew limit, gated trees left as built"
+# builder's leaves stay as they are: on the 8533 grade's first trial (run
+# 013) no pin was over, and regrouping widened the late spread of register
+# clock arrivals from 19.4 to 38.7 ps, which the worst setup paths then paid.
+if {$pins_over == 0} {
+  puts "cts: no clock pin over the slew limit, leaves left as built"
+  set parent_leaves [dict create]
 }
 set regrouped_trees 0
 set regrouped_leaves 0
@@ -329,7 +325,6 @@ dict for {parent nets} $parent_leaves {
   }
   if {!$wide} continue
   if {[llength $registers] <= $leaf_tree_limit} {
-    if {!$regroup_gated} continue
     set groups [leaf_groups $registers $leaf_group_span $leaf_group_loads]
     leaf_assign $parent $buffers [leaf_groups_at_least $groups [llength $buffers]]
     incr regrouped_trees
