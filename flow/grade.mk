@@ -20,7 +20,7 @@ GRADE_MAKE = env BIU_GRADE=$(GRADE) $(MAKE) --no-print-directory FLOW_BUILD=$(GR
 
 # Copy and patch the A1 sources, apply the grade's own RTL patch, then set
 # the grade's clock. The grade's patch restructures the drain's pair decision
-# without changing any cycle (doc/plan.rst, section 8533 grade).
+# without changing any cycle (specification, section 8533 grade).
 GRADE_RTL_PATCH := eco/grade_$(GRADE)_rtl.patch
 
 grade-sources: $(GRADE_RTL_PATCH)
