@@ -225,3 +225,61 @@ sentence of the specification.
      - The A1 section of the specification describes the testbench as
        built.
      - Text only.
+
+Review of the 8533 grade drain patch
+------------------------------------
+
+The drain patch of the 8533 grade was reviewed from the specification, the
+frozen drain and the patch alone. The reviewer read the drivers of the ready
+flags, the pair-ready flags, the issue indices, the age matrix and the
+next-line links, worked six cases through both versions (a Normal pair, a
+Device-GRE partner that is only pair-ready behind the oldest entry and behind
+another entry, three credits, a page-end line, no ready entry), ran the
+locked testbench on the patched sources and five mutants of the new logic,
+and built a one-cycle miter of the two drains. The versions agree in every
+case. The argument for equivalence is given in the specification, section
+8533 grade. Two mutants survive because they are equivalent in every
+reachable state: the issue-order term dropped (a linked Device-GRE entry of
+the same ID always issues behind the oldest entry) and the page-end term
+dropped (a line at the end of its page never gets a next-line link). The
+findings are below, and the outcome is a pass. The patch's second form
+follows DR-22, and the same proof covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-21
+     - medium
+     - A mutant without the credit term of the pair decision passes every
+       run. Pair candidates met three credits 22 times, each time with a W
+       beat returned in the same cycle, and never met two, so no run
+       reaches the case that the rule guards. The frozen drain has the same
+       gap.
+     - None in the testbench, which is locked for the grade. The grade's
+       proof covers the patch's credit term.
+     - ``make grade-equiv`` (pass). The testbench gap stays open.
+   * - DR-22
+     - medium
+     - The patch adds about 6,000 cells at synthesis (76,805 against
+       70,828 on run 014), and each bit of the oldest-entry vector drives
+       about 70 loads instead of 15.
+     - The patch's second form takes the linked entry from the frozen
+       decode of its index again, which keeps the result equal, and only
+       the pair decision is taken per entry. It gives 74,865 cells at
+       synthesis.
+     - ``make grade-equiv`` (pass); grade run 017 (the first form's
+       global route overflowed).
+   * - DR-23
+     - low
+     - The condition that the patch relies on, one ready entry at most
+       being the oldest whenever a line can be selected, was not written
+       down.
+     - The specification's 8533 grade section gives it with its reasons,
+       and the proof states it as its assumption.
+     - ``make grade-equiv`` (pass; fails without the assumption).
