@@ -495,6 +495,36 @@ route began at RVT scan flops whose clock to QN took 96.2 ps at SS, against
 69.4 ps for the LVT flop on run 014. After placement the grade has 88.2%
 LVT, 10.4% RVT and 1.5% SLVT cells (run 014).
 
+Drain patch. The grade's sources are the A1 sources with one more patch,
+``eco/grade_8533_rtl.patch``, which ``make grade-sources`` applies to the
+copy after A1's. It changes no cycle. On run 014 the worst setup path
+(-73.4 ps at SS, ``u_merge.ent_ready[2]`` to ``u_merge.ent_closed[13]``, 27
+levels) ran through the age compare, the encode of the oldest entry's
+index, the compare of each entry with the linked index and the issue
+index, and the pair decision into the select. The patch takes the pair
+decision for every entry from registers alone: the entry's link is valid,
+its linked entry is ready or is pair-ready behind it, the entry is not a
+single burst or the end of its page, and four credits are left. The
+oldest-entry vector then picks one decision with an AND-OR, beside the
+decode of the linked entry, so the pair decision no longer waits for the
+encode.
+
+The frozen drain and the patched one give the same outputs and register
+inputs whenever the oldest-entry vector is one-hot or zero. That holds
+whenever a line can be selected: a select needs a ready entry, is blocked
+in the cycle after a select, so every ready entry is then closed and live,
+and the age matrix writes an entry's row and column in each cycle it is
+the allocation target, which orders every pair of live entries. ``make
+grade-equiv`` proves the equality with Yosys's SAT solver, every register
+cut, under the assumption that each pair of ready entries is ordered by
+the age matrix, and sees a counterexample without the assumption and for
+a patch without the issue-order term. The locked testbench passes on the
+patched sources with the latency figures unchanged. The patch adds about
+4,000 cells at synthesis (74,865 against 70,828). A first form that also
+built the linked entry and the paired select from per-entry terms added
+6,000, and its global route still overflowed after 50 extra iterations
+(run 017).
+
 How its closure differs from A0's:
 
 - The clock tree step regroups the builder's leaves only where a clock pin

@@ -19,3 +19,4 @@ run,level,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell are
 014-8533-route,biu_8533,5862c9c,sign-off on a hand-written final database (ECO failed with 12 markers; SIGNOFF FAIL: slack clocks routing record),-73.4,-6295.5,8.1,0,4,11103.2,84259
 015-8533-placement-trials,biu_8533,c3add35,global placement (two trials; net weight had no effect; scan_en held low gave -65.2 ps after placement),,,,,,,
 016-signoff,biu and biu_a1,5862c9c,sign-off (A0 and A1 SIGNOFF PASS after the grade's changes to shared files),19.7,0.0,8.3,0,0,10764.0,79008
+017-8533-drain-patch,biu_8533,a0c0df0,global route (drain patch first form; overflow after 50 extra iterations and GRT-0273; stopped),-32.1,-258.1,31.0,,,,
