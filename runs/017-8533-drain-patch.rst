@@ -2,8 +2,8 @@ Grade run 017: the drain patch's first form
 ===========================================
 
 Run 017 is ``make grade-flow GRADE_STAGE=global-route`` at 8 threads in
-main's build folder at commit a0c0df0, with the grade's drain patch in its
-first form. It was the fourth attempt at the worst setup paths of run 014,
+main's build folder on the content of commit a0c0df0, with the grade's
+drain patch in its first form. It was the fourth attempt at the worst setup paths of run 014,
 and the first by RTL: three implementation attempts (runs 013, 014 and the
 trials of run 015) had left them at -50.9 ps after global-route repair and
 -73.4 ps after the ECO stage. The patch is described in the specification,
