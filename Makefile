@@ -29,9 +29,11 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
 # CI: function checks with mutants, the 8533 grade's lock, design and bench
-# checks and its drain patch proof, then the flow through global placement
+# checks with and without its drain patch and the patch's proof, then the
+# flow through global placement
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) grade-bench GRADE_DRAIN_PATCH=1
 	$(MAKE) grade-bench grade-equiv
 	$(MAKE) lint
 	$(MAKE) xcheck xcheck-selftest

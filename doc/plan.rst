@@ -495,9 +495,11 @@ route began at RVT scan flops whose clock to QN took 96.2 ps at SS, against
 69.4 ps for the LVT flop on run 014. After placement the grade has 88.2%
 LVT, 10.4% RVT and 1.5% SLVT cells (run 014).
 
-Drain patch. The grade's sources are the A1 sources with one more patch,
-``eco/grade_8533_rtl.patch``, which ``make grade-sources`` applies to the
-copy after A1's. It changes no cycle. On run 014 the worst setup path
+Drain patch. ``eco/grade_8533_rtl.patch`` is a patch of the grade's drain,
+which ``make grade-sources GRADE_DRAIN_PATCH=1`` applies to the copy after
+A1's patches. It changes no cycle. The default build leaves it out, because
+its wiring cost the block more at global route than the patch saved (runs
+017 and 018). On run 014 the worst setup path
 (-73.4 ps at SS, ``u_merge.ent_ready[2]`` to ``u_merge.ent_closed[13]``, 27
 levels) ran through the age compare, the encode of the oldest entry's
 index, the compare of each entry with the linked index and the issue
@@ -523,7 +525,12 @@ patched sources with the latency figures unchanged. The patch adds about
 4,000 cells at synthesis (74,865 against 70,828). A first form that also
 built the linked entry and the paired select from per-entry terms added
 6,000, and its global route still overflowed after 50 extra iterations
-(run 017).
+(run 017). The second form reached -1.3 ps after the tree's repair, against
+-25.4 ps without the patch, but its global route took 903,814 um of wire
+against 797,877 um, cleared its overflow only by dropping a clock net's
+non-default rule, and ended at -88.8 ps after repair against -50.9 ps
+(run 018). Its worst paths there run from ``lsu_st_addr`` into the intake's
+hit registers, not through the drain.
 
 How its closure differs from A0's:
 

@@ -18,18 +18,24 @@ GRADE_MAKE = env BIU_GRADE=$(GRADE) $(MAKE) --no-print-directory FLOW_BUILD=$(GR
 
 .PHONY: grade-sources grade-equiv grade-flow grade-bench signoff-8533 grade-check-floorplan xcheck-grade-netlists
 
-# Copy and patch the A1 sources, apply the grade's own RTL patch, then set
-# the grade's clock. The grade's patch restructures the drain's pair decision
-# without changing any cycle (specification, section 8533 grade).
+# Copy and patch the A1 sources, then set the grade's clock
+# GRADE_DRAIN_PATCH=1 also applies the grade's drain patch, which takes the
+# pair decision out of series with the oldest-entry encode without changing
+# any cycle (specification, section 8533 grade). Its global route overflowed
+# and ended 38 ps worse than without it (runs 017 and 018), so the default
+# build leaves it out.
 GRADE_RTL_PATCH := eco/grade_$(GRADE)_rtl.patch
+GRADE_DRAIN_PATCH ?=
 
 grade-sources: $(GRADE_RTL_PATCH)
 	@$(MAKE) --no-print-directory a1-sources A1_BUILD=$(GRADE_BUILD)
-	@echo "grade-sources: applying $(GRADE_RTL_PATCH)"
-	@patch -d $(GRADE_BUILD)/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(GRADE_RTL_PATCH) \
-	  || { echo "grade-sources: FAIL, $(GRADE_RTL_PATCH) does not apply"; exit 1; }
-	@if find $(GRADE_BUILD)/src -name '*.rej' -o -name '*.orig' | grep -q .; then \
-	  echo "grade-sources: FAIL, rejected hunks left in $(GRADE_BUILD)/src"; exit 1; fi
+	@if [ -n "$(GRADE_DRAIN_PATCH)" ]; then \
+	  echo "grade-sources: applying $(GRADE_RTL_PATCH)"; \
+	  patch -d $(GRADE_BUILD)/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(GRADE_RTL_PATCH) \
+	    || { echo "grade-sources: FAIL, $(GRADE_RTL_PATCH) does not apply"; exit 1; }; \
+	  if find $(GRADE_BUILD)/src -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	    echo "grade-sources: FAIL, rejected hunks left in $(GRADE_BUILD)/src"; exit 1; fi; \
+	fi
 	@python3 flow/grade_design.py $(GRADE_DESIGN) $(GRADE)
 
 # The grade's lock, design and bench checks, for CI: the locked bench on the
