@@ -9,7 +9,7 @@ HANDOFF_VIEWS := biu.gds biu.lef biu.v biu_physical.v biu.spef biu_func.sdc biu_
 HANDOFF_SESSIONS := copy layout sdc_func sdc_shift model_ss model_tt model_ff
 HANDOFF_GRADE ?=
 HANDOFF_SESSION = env BIU_GRADE=$(HANDOFF_GRADE) HANDOFF_FLOW=$(HANDOFF_FLOW) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_KIT=$(HANDOFF_KIT) \
-  HANDOFF_REVISION=$(HANDOFF_REVISION) FLOW_THREADS=$(HANDOFF_THREADS) \
+  HANDOFF_REVISION="$(HANDOFF_REVISION)" FLOW_THREADS=$(HANDOFF_THREADS) \
   openroad -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_CHECK = env BIU_GRADE=$(HANDOFF_GRADE) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_KIT=$(HANDOFF_KIT) sta -no_init -no_splash -exit \
   flow/handoff_check.tcl
