@@ -21,3 +21,4 @@ run,level,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell are
 016-signoff,biu and biu_a1,5862c9c,sign-off (A0 and A1 SIGNOFF PASS after the grade's changes to shared files),19.7,0.0,8.3,0,0,10764.0,79008
 017-8533-drain-patch,biu_8533,a0c0df0,global route (drain patch first form; overflow after 50 extra iterations and GRT-0273; stopped),-32.1,-258.1,31.0,,,,
 018-8533-drain-patch-route,biu_8533,883a164,global route (drain patch second form; GRT-0273 on one clock net; repair -88.8 ps),-88.8,-4944.0,12.3,0,,,
+019-8533-handoff,biu_8533,f125169,hand-off views on run 014's database (check PASS 40 items; 9 self-test faults caught; not signed off),,,,,,,
