@@ -558,4 +558,6 @@ setup -73.4 ps at SS on the paths above, a clock-pin slew of 108.9 ps at TT,
 port skew 48.4 ps and two end-of-line faults that the ECO stage left, and
 passed every other check of ``signoff/biu_8533.toml`` and the own scripts
 (the run record *Grade run 014*). Two placement trials (run 015) did not
-reach the worst paths. ``signoff/pending`` lists what is open.
+reach the worst paths, and the drain patch (runs 017 and 018) moved them
+into global routing, so run 014's database is still the best. The views
+build from it (run 019). ``signoff/pending`` lists what is open.

@@ -22,7 +22,15 @@ not been made. Run 014, its first routed build, passed 24 sign-off checks
 and every own script, and missed setup (-73.4 ps at SS), clock slew
 (108.9 ps on one leaf), port skew (48.4 ps against 46.9 ps) and routing
 (two end-of-line faults that the ECO stage left); `signoff/pending` gives
-each with its cause. Commits 5a860f0 and 5862c9c changed the flow settings, the
+each with its cause. Runs 017 and 018 tried a drain patch for the grade
+that takes the pair decision out of series with the oldest-entry encode
+without changing any cycle (`make grade-equiv` proves it equal to the
+frozen drain wherever the age order over ready entries is total): setup
+after the clock tree improved from -25.4 to -1.3 ps, but the patch's wire
+took global route from -50.9 to -88.8 ps, so the default build leaves it
+out and `GRADE_DRAIN_PATCH=1` applies it. The grade's views build: run 019
+wrote them from run 014's database, which is not signed off, and their
+check passed. Commits 5a860f0 and 5862c9c changed the flow settings, the
 clock tree step, the stage runner and the ECO stage, which A0 and A1 also
 build from. Run 016 (the run record *Sign-off run 016*) is `make signoff`
 in a clean clone at 5862c9c: SIGNOFF PASS for A0 (28 passed) and A1 (29
@@ -95,7 +103,7 @@ its own limit where it differs from A0's.
 | Static IR drop | 3% | 1.54% | run 011, sign-off `ir` | 2.14% (run 014) |
 | Four-state check on the netlists | no unknown control output | pass on A0's synthesized, stitched and final netlists and on A1's final netlist | run 011 | pass on its three netlists (run 014) |
 | Scan shift simulation | every chain shifts | pass, A0 and A1 | run 011 | pass (run 014) |
-| Hand-off views | A0 and A1, keep-out free in the abstract | both built by `make handoff` on run 011's databases, each model in a session of its own; the abstract leaves the keep-out free on 15 layers, no shape of the block lies in it, and the check passed (39 items each) | run 012 | not built: `make handoff-8533` waits for a signed-off database |
+| Hand-off views | A0 and A1, keep-out free in the abstract | both built by `make handoff` on run 011's databases, each model in a session of its own; the abstract leaves the keep-out free on 15 layers, no shape of the block lies in it, and the check passed (39 items each) | run 012 | built from run 014's database, which is not signed off; check passed (40 items), 9 self-test faults caught (run 019) |
 | A1 stepping | signed off, base layers equal | signed off: 3 and 27 spare cells (limit 30), no cell added, removed, moved or resized, the 20 base layers identical to A0's, `frozen` and `equiv` pass | run 011 | not applicable |
 | Signed off | SIGNOFF PASS | A0: SIGNOFF PASS (28 checks passed, 6 not applicable). A1: SIGNOFF PASS (29 checks passed, 5 not applicable). With `--release`: both SIGNOFF PASS | run 011 | **SIGNOFF FAIL**: slack, clocks, routing, record (24 passed) on run 014; open in `signoff/pending` |
 
@@ -120,8 +128,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/biu.toml --only lock,design,bench,coverage,mutants`,
-the 8533 grade's lock, design and bench checks on its sources (`make
-grade-bench`), the Verilator lint, the four-state check after reset with its fault test,
+the 8533 grade's lock, design and bench checks on its sources with and
+without its drain patch (`make grade-bench`), the drain patch's proof and
+its fault case (`make grade-equiv`), the Verilator lint, the four-state check after reset with its fault test,
 the self-test of the reader of routed wires' patches (four case DEFs in
 `tests/cases/`), then the flow through global placement with `signoff run --early` on the
 placed database and the floorplan check, and the floorplan check's own fault
@@ -143,7 +152,8 @@ Other targets:
 | `make a1-synth`, `make a1-eco` | synthesis of the A1 RTL, and the A1 metal-only ECO on A0's final database into `build/a1/flow` |
 | `make layer-compare`, `make a1-count-spares` | the XOR of every layer through M1 of the A0 and A1 GDS, and the spares that each A1 change uses |
 | `make handoff` | the hand-off views of A0, A1 and the 8533 grade into `build/handoff`, see `doc/integration.rst` |
-| `make grade-sources`, `make grade-flow GRADE_STAGE=stage`, `make grade-bench` | the 8533 grade's sources in `build/8533`, its flow to a stage, and its lock, design and bench checks |
+| `make grade-sources`, `make grade-flow GRADE_STAGE=stage`, `make grade-bench` | the 8533 grade's sources in `build/8533`, its flow to a stage, and its lock, design and bench checks; `GRADE_DRAIN_PATCH=1` adds the drain patch |
+| `make grade-equiv` | the proof that the drain patch leaves every output and register input of the drain as it is wherever the age order over ready entries is total, and its fault case |
 | `make signoff-8533` | the 8533 grade to GDS, then `signoff run signoff/biu_8533.toml` beside its own scripts (scan shift, four-state check, spares, floorplan against A0's floorplan database), logs in `build/8533/signoff_logs`. The grade's flow is outside CI: it takes about three hours |
 | `make check-floorplan`, `make check-spares`, `make scan-shift` | the own checks on a database of your choice |
 | `tb/run.sh` | a local build and run of the testbench |
