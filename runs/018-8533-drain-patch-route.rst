@@ -52,10 +52,16 @@ intake's hit registers::
   slack                                               -85.6 ps
 
 The report counts the input budget from 494.0 ps of clock latency, while
-the capture register is clocked at 368.9 ps. The clock tree step had put
-the registers between 22.0 ps before and 41.0 ps after their mean at SS,
-so the 125 ps between the two is not understood. It was not read on run
-014 at this stage, and it is the first thing to read on the next attempt.
+the capture register is clocked at 368.9 ps. The budget counts from one
+register clock pin, which the constraints pick as the nearest to the mean
+arrival when they are read, and the global-route stage reads them before
+it routes. A session on this database with placement-estimated wires
+picked ``u_merge.ent_offset[49]`` at 382.4 ps, with the intake's register
+at 394.0 ps. On global-route wires the same pin is 112 ps later, so the
+stage timed the ports against a pin that had become an outlier. Sign-off
+picks its pin on the extracted wires (on run 014 ``u_merge.wr_parity[8]``,
+where the flow's final constraints named ``u_line_store.beat_data[11]``).
+How much of the -88.8 ps this accounts for was not measured.
 
 .. image:: 018-8533-global-route-congestion.png
 
