@@ -54,14 +54,16 @@ intake's hit registers::
 The report counts the input budget from 494.0 ps of clock latency, while
 the capture register is clocked at 368.9 ps. The budget counts from one
 register clock pin, which the constraints pick as the nearest to the mean
-arrival when they are read, and the global-route stage reads them before
-it routes. A session on this database with placement-estimated wires
-picked ``u_merge.ent_offset[49]`` at 382.4 ps, with the intake's register
-at 394.0 ps. On global-route wires the same pin is 112 ps later, so the
-stage timed the ports against a pin that had become an outlier. Sign-off
-picks its pin on the extracted wires (on run 014 ``u_merge.wr_parity[8]``,
-where the flow's final constraints named ``u_line_store.beat_data[11]``).
-How much of the -88.8 ps this accounts for was not measured.
+arrival when they are read, and the global-route stage reads them right
+after loading its database, before any parasitics. A second session routed
+this database again, read the constraints only after its global-route
+parasitics, and picked ``u_order.dep_slot_q[13]`` at 399.7 ps. It still
+read -84.4 ps (TNS -9,894.8 ps), with the intake's hit registers first
+(``u_lsu_in.head_low_hit[15]``, -84.4 ps) and the merge unit's close flags
+next (``u_merge.ent_closed[28]``, -72.3 ps). The reference pin does not
+explain the result, and the patched drain's paths are also short on routed
+wires. Its register-to-register report stopped on a query error and was
+not run again.
 
 .. image:: 018-8533-global-route-congestion.png
 
