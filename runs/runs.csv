@@ -22,3 +22,4 @@ run,level,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell are
 017-8533-drain-patch,biu_8533,a0c0df0,global route (drain patch first form; overflow after 50 extra iterations and GRT-0273; stopped),-32.1,-258.1,31.0,,,,
 018-8533-drain-patch-route,biu_8533,883a164,global route (drain patch second form; GRT-0273 on one clock net; repair -88.8 ps),-88.8,-4944.0,12.3,0,,,
 019-8533-handoff,biu_8533,f125169,hand-off views on run 014's database (check PASS 40 items; 9 self-test faults caught; not signed off),,,,,,,
+020-8533-leaf-rule,biu_8533,39f4793+2,global route (scratch branch: wide leaves cut alone and ports' reference picked on routed wires; not in main),-68.0,-5148.0,14.7,0,,,
