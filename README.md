@@ -28,7 +28,9 @@ without changing any cycle (`make grade-equiv` proves it equal to the
 frozen drain wherever the age order over ready entries is total): setup
 after the clock tree improved from -25.4 to -1.3 ps, but the patch's wire
 took global route from -50.9 to -88.8 ps, so the default build leaves it
-out and `GRADE_DRAIN_PATCH=1` applies it. The grade's views build: run 019
+out and `GRADE_DRAIN_PATCH=1` applies it. Run 020 cut the grade's wide
+clock leaves alone, which mended their slew on estimates but took global
+route to -68.0 ps, so that rule is not in main either. The grade's views build: run 019
 wrote them from run 014's database, which is not signed off, and their
 check passed. Commits 5a860f0 and 5862c9c changed the flow settings, the
 clock tree step, the stage runner and the ECO stage, which A0 and A1 also
