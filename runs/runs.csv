@@ -23,3 +23,4 @@ run,level,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell are
 018-8533-drain-patch-route,biu_8533,883a164,global route (drain patch second form; GRT-0273 on one clock net; repair -88.8 ps),-88.8,-4944.0,12.3,0,,,
 019-8533-handoff,biu_8533,f125169,hand-off views on run 014's database (check PASS 40 items; 9 self-test faults caught; not signed off),,,,,,,
 020-8533-leaf-rule,biu_8533,39f4793+2,global route (scratch branch: wide leaves cut alone and ports' reference picked on routed wires; not in main),-68.0,-5148.0,14.7,0,,,
+021-signoff-scratch,biu and biu_a1,39f4793+2,sign-off on a scratch branch (ports' reference on routed wires; A0 SIGNOFF PASS +14.6 ps; A1 FAIL slack -15.8 ps; not in main),14.6,0.0,8.1,0,0,10746.3,78800
