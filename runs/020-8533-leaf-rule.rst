@@ -13,7 +13,8 @@ changes that are not in main, both on a scratch branch:
   picked as sign-off picks it, and not on arrivals without wires.
 
 Synthesis and placement were run 014's line for line. A0's ``make
-signoff`` with the same two changes ran beside it (see below).
+signoff`` with the same two changes ran beside it (the run record *Sign-off
+run 021*).
 
 Results
 -------
@@ -58,4 +59,5 @@ A0 with both changes
 A0's tree came out byte-identical with the rule (A0 has pins over the
 limit). Reading the constraints again on global-route wires moved A0's
 global route from -59.4 ps (TNS -11,125.8 ps) to -39.6 ps (TNS
--1,379.7 ps) before repair, and from +16.3 ps to +7.5 ps after it.
+-1,379.7 ps) before repair, and from +16.3 ps to +7.5 ps after it. A0 then
+signed off, and A1 missed setup by 15.8 ps (run 021).
