@@ -28,8 +28,84 @@ if {[info exists ::env(FLOW_ECO_EXTRACT)]} {
   exit
 }
 
-# Read the slow and fast corners
+# Route a later round in a session of its own
+# The stage runs this part as a child process for its second and third
+# rounds (below, where the reason is given). It reads the block as the last
+# round wrote it and the nets at fault, routes them with every other net
+# held, checks them, and either writes the block back for the next round or,
+# when the check is clean or the round is the last, fills the rows and writes
+# the stage's database. Its result is a list: the router's markers, written
+# or continue, and the nets still at fault.
+if {[info exists ::env(FLOW_ECO_ROUND)]} {
+  set round $::env(FLOW_ECO_ROUND)
+  read_db $::env(FLOW_ECO_ROUND_DB)
+  set block [ord::get_db_block]
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
+  source flow/eco_route.tcl
+  set_route_adjustments
+  set route_nets [dict create]
+  set in [open $::env(FLOW_ECO_ROUND_NETS)]
+  foreach name [split [string trim [read $in]] \n] {
+    dict set route_nets $name 1
+  }
+  close $in
+  set markers [route_round $round $route_nets [prepare_round $round $route_nets]]
+  set faulty [check_round $round $route_nets]
+  if {[dict size $faulty] == 0 || $::env(FLOW_ECO_ROUND_LAST)} {
+    write_routed_block $flow_build/5_4_eco.odb
+    set state written
+  } else {
+    write_db $::env(FLOW_ECO_ROUND_DB)
+    set state continue
+  }
+  set out [open $::env(FLOW_ECO_ROUND_RESULT) w]
+  puts $out [list $markers $state [dict keys $faulty]]
+  close $out
+  exit
+}
+
+# Report the clock pins' slew at TT in a session of its own
+# Sign-off limits the slew at every clock pin at TT, where the stage's own
+# session has the slow and fast corners only. This part reads the typical
+# views, the routed block and its extracted wires, and writes one line for
+# each register clock pin over the stage's threshold: its net, its pin and
+# its slew in ps. The macros' clock pins are left out, as sign-off leaves
+# them out of its clock-pin slew (on run 014 they read up to 113.9 ps at TT
+# while sign-off's worst clock pin was 108.9 ps).
 suppress_message STA 1212
+if {[info exists ::env(FLOW_ECO_CLOCK_SLEW)]} {
+  foreach lib [lsort [glob $flow_build/kit/asap7sc7p5t_*_TT_nldm_*.lib]] {
+    read_liberty $lib
+  }
+  read_liberty $flow_build/kit/$macro_master.lib
+  read_db $::env(FLOW_ECO_CLOCK_SLEW)
+  set ::clock_tree_built 1
+  read_sdc_strict constraints/biu_func.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(FLOW_ECO_SPEF)
+  set threshold $::env(FLOW_ECO_CLOCK_SLEW_PS)
+  set report [open $::env(FLOW_ECO_CLOCK_SLEW_REPORT) w]
+  set pins 0
+  set worst 0
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] eq $macro_master} continue
+    set slew [get_property $pin slew_max]
+    incr pins
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $threshold} {
+      puts $report [list [[$iterm getNet] getName] [get_full_name $pin] [format %.1f $slew]]
+    }
+  }
+  close $report
+  puts [format "eco: %d register clock pins, worst slew at TT %.1f ps" $pins $worst]
+  exit
+}
+
+# Read the slow and fast corners
 define_corners slow fast
 foreach corner {slow fast} kit_corner {SS FF} {
   foreach lib [lsort [glob $flow_build/kit/asap7sc7p5t_*_${kit_corner}_nldm_*.lib]] {
@@ -48,6 +124,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 set_dont_use $synth_dont_use
 set block [ord::get_db_block]
+source flow/eco_route.tcl
 
 # Time each step
 set step_start [clock seconds]
@@ -89,8 +166,45 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 step_done "extraction"
 
+# Find the clock leaves whose routed slew is near the limit
+# Sign-off allows 60 ps at any clock pin at TT. The clock tree step judges
+# the slew on placement estimates, and on the 8533 grade's route (run 014)
+# a leaf of 32 registers spanning 52 by 20 um read 58.9 ps there at SS and
+# 108.9 ps at TT once routed, 171 um of wire on M2 to M5. The wire, not the
+# driver, sets that slew: a BUFx24 in place of its BUFx16f gave 106.8 ps.
+# So a leaf with a pin over 90% of the limit is cut in two (below), and the
+# half of its registers farther from its buffer gets a copy of the buffer
+# at its centre, fed from the same parent net. A0's clock pins read at most
+# 36.9 ps on its signed-off route, far under this threshold.
+set clock_slew_limit_ps 60
+set clock_slew_threshold_ps [expr {0.9 * $clock_slew_limit_ps}]
+set clock_slew_report $reports/eco_clock_slew.txt
+file delete $clock_slew_report
+exec env FLOW_ECO_CLOCK_SLEW=$flow_build/5_3_route.odb FLOW_ECO_SPEF=$flow_build/5_4_eco_routed.spef \
+  FLOW_ECO_CLOCK_SLEW_PS=$clock_slew_threshold_ps FLOW_ECO_CLOCK_SLEW_REPORT=$clock_slew_report \
+  openroad -exit -no_init -threads $flow_threads [info script] >@ stdout 2>@ stderr
+if {![file exists $clock_slew_report]} {
+  error "eco: the clock slew session wrote no report $clock_slew_report"
+}
+set clock_leaves_over [dict create]
+set report [open $clock_slew_report]
+while {[gets $report line] >= 0} {
+  if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+    error "eco: unparsed line in $clock_slew_report: $line"
+  }
+  lassign $line name pin slew
+  dict lappend clock_leaves_over $name [list $pin $slew]
+}
+close $report
+dict for {name pins} $clock_leaves_over {
+  puts [format "eco: clock net %s has %d pins over %.0f ps at TT, worst %.1f ps" $name [llength $pins] \
+    $clock_slew_threshold_ps [tcl::mathfunc::max {*}[lmap item $pins {lindex $item 1}]]]
+}
+puts "eco: [dict size $clock_leaves_over] clock nets with pins over $clock_slew_threshold_ps ps at TT"
+step_done "clock slew at TT"
+
 # Pass a clean block through unchanged
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_pins == 0 && $load_pins == 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_pins == 0 && $load_pins == 0 && [dict size $clock_leaves_over] == 0} {
   puts "eco: no timing, slew or load violation, nothing to repair"
   if {![design_is_routed -verbose]} {
     error "eco: some nets are not routed"
@@ -163,17 +277,117 @@ step_done "recording"
 # guides stored in the database the resizer finds no route for them and
 # stops with RSZ-0074 (a tree that reaches only the loads in the driver's
 # own gcell). The layer adjustments are those of the global route stage.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.25
-set_global_routing_layer_adjustment M7 0.25
+set_route_adjustments
 if {![grt::have_routes]} {
   error "eco: the routed database holds no global route guides"
 }
 global_route -start_incremental
 step_done "guide loading"
+
+# Cut the clock leaves found over the threshold
+# Each such leaf's loads are halved along the longer side of their bounding
+# box until each group spans at most 35 um in width plus height, the clock
+# tree step's group span. The group whose centre lies nearest the leaf's
+# buffer stays on it, and each other group moves to a copy of the buffer,
+# placed at the group's centre and fed from the buffer's own input net. On
+# run 014's leaf the registers at fault lie 30 um from the buffer: cutting
+# it once into halves left them on the buffer, as the halves' centres lay
+# at equal distance from it. The legalization below places the copies, and
+# the leaf, the new nets and the parent net count as changed, so that they
+# are routed again. A net over the threshold that is not a buffer's leaf is
+# reported and left as it is.
+set clock_group_span [expr {35 * [$block getDbUnitsPerMicron]}]
+proc clock_leaf_span {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc clock_leaf_groups {items max_span} {
+  lassign [clock_leaf_span $items] width height
+  if {[llength $items] < 2 || $width + $height <= $max_span} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [clock_leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $max_span] \
+    [clock_leaf_groups [lrange $sorted $half end] $max_span]
+}
+proc clock_leaf_centre {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+set clock_leaves_cut 0
+set clock_leaf_copies 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {name pins} $clock_leaves_over {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {!$leaf || $driver eq "" || [llength $loads] < 2 || [$net getBTermCount] > 0 ||
+      ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts "eco: clock net $name is not the leaf of a buffer, left as it is"
+    continue
+  }
+  set buffer [$driver getInst]
+  set parent [[$buffer findITerm A] getNet]
+  set master [$buffer getMaster]
+  lassign [$driver getAvgXY] found bx by
+  set groups [clock_leaf_groups $loads $clock_group_span]
+  if {[llength $groups] < 2} {
+    puts "eco: clock leaf $name spans no more than 35 um, left as it is"
+    continue
+  }
+  set nearest 0
+  set nearest_distance ""
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [clock_leaf_centre [lindex $groups $index]] cx cy
+    set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  set copies 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $nearest} continue
+    set group [lindex $groups $index]
+    incr copies
+    set copy [odb::dbInst_create $block $master [$buffer getName]_eco_cut$copies]
+    set copy_net [odb::dbNet_create $block ${name}_eco_cut$copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $copy_net
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [clock_leaf_centre $group] cx cy
+    $copy setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    puts [format "eco: clock leaf %s: %d of its %d loads moved to %s at (%.2f, %.2f) um" $name \
+      [llength $group] [llength $loads] [$copy getName] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+  }
+  incr clock_leaves_cut
+  incr clock_leaf_copies $copies
+}
+puts "eco: $clock_leaves_cut clock leaves cut, $clock_leaf_copies buffer copies added"
+step_done "clock leaves"
 
 # Repair slew and load on Steiner estimates
 # repair_design takes its trees from the placement, while the nets that it
@@ -508,211 +722,62 @@ foreach net [$block getNets] {
 puts "eco: $unrouted nets left for the detailed router"
 step_done "incremental global route"
 
-# Hold every other net as special wires
-# The router rewrites every wire of a regular net and moves the neighbours of
-# the nets that it routes, which on run 007 became a pass over the whole die
-# that added 205 markers in its first 30% for 12 changed nets. Each held net
-# gets its wires copied as special wires, which the router reads as fixed
-# shapes, and its own wire is detached until the route is written. Its pins
-# lose their stored access points, which the router's own pin access pass
-# would otherwise replace and then fail to write back, and its guides, so
-# that the router leaves it alone. The copy includes the wire's patches,
-# which the path iterator does not give (flow/wire_patches.tcl): without
-# them the router sees a held via's pad smaller than it is.
-set held {}
-proc hold_others {route_nets} {
-  global block held path_iterator path path_shape
-  set held {}
-  set boxes 0
-  set patches [wire_patches $::flow_build/5_4_eco_held.def]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $route_nets [$net getName]]} continue
-    $net clearGuides
-    foreach iterm [$net getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-    set wire [$net getWire]
-    set swire NULL
-    if {$wire ne "NULL"} {
-      set swire [odb::dbSWire_create $net ROUTED]
-      $path_iterator begin $wire
-      while {[$path_iterator getNextPath $path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          if {[$shape isVia]} {
-            lassign [$shape getViaXY] x y
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-              set via [$shape getVia]
-            }
-            odb::dbSBox_create $swire $via $x $y STRIPE
-          } else {
-            set x1 [$shape xMin]
-            set y1 [$shape yMin]
-            set x2 [$shape xMax]
-            set y2 [$shape yMax]
-            set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : 2}]
-            odb::dbSBox_create $swire [$shape getTechLayer] $x1 $y1 $x2 $y2 STRIPE $direction
-          }
-          incr boxes
-        }
-      }
-      if {[dict exists $patches [$net getName]]} {
-        incr boxes [add_patch_boxes $swire [dict get $patches [$net getName]]]
-      }
-      odb::dbWire_detach $wire
-    }
-    $net setSpecial
-    lappend held $net $wire $swire
-  }
-  puts "eco: [expr {[llength $held] / 3}] nets held with $boxes shapes, patches included"
-}
-
-# Give a held net back its own wire, or every held net
-proc release_held {{only ""}} {
-  global held
-  set kept {}
-  foreach {net wire swire} $held {
-    if {$only ne "" && $net ne $only} {
-      lappend kept $net $wire $swire
-      continue
-    }
-    if {$swire ne "NULL"} {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {$wire ne "NULL"} {
-      odb::dbWire_attach $wire $net
-    }
-  }
-  set held $kept
-}
-
-# Cap the router's passes for a trial
-# FLOW_ECO_ROUTE_PASSES counts passes, and -droute_end_iter takes the index
-# of the last one, counted from 0.
-set route_passes [expr {[info exists ::env(FLOW_ECO_ROUTE_PASSES)] ? $::env(FLOW_ECO_ROUTE_PASSES) : ""}]
-if {$route_passes ne ""} {
-  if {![string is integer -strict $route_passes] || $route_passes < 1} {
-    error "eco: FLOW_ECO_ROUTE_PASSES must be a whole number of passes, not '$route_passes'"
-  }
-  puts "eco: trial route capped at $route_passes passes"
-}
-
-# Route the given nets in detail with every other net held
-# The first round routes on the guides of the incremental global route. A
-# later round routes again the routed nets that the router's check found at
-# fault, on the guides that they keep (below); only if one has none is there
-# a global route first, and the held nets, being special, are left out of it. On a routed block the
-# router can stop with DRT-1231 at a pin of a net that the repair never
-# touched: that net is let go, loses its wires and is routed too.
-proc route_round {round route_nets global} {
-  global block reports route_passes
-  hold_others $route_nets
-  set route_args [list -output_drc $reports/eco_drc_$round.rpt -drc_report_iter_step 10 -verbose 1]
-  if {$route_passes ne ""} {
-    lappend route_args -droute_end_iter [expr {$route_passes - 1}]
-  }
-  for {set attempt 1} {1} {incr attempt} {
-    if {$global} {
-      global_route -verbose
-    }
-    if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) } $route_log]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
-      release_held
-      error $message
-    }
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        release_held
-        error "eco: DRT-1231 names $pin, which has no net"
-      }
-      set net [$iterm getNet]
-      release_held $net
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: DRT-1231 at $pin, wires of [$net getName] torn up"
-    }
-    set global 1
-  }
-  release_held
-  set markers 0
-  set report [open $reports/eco_drc_$round.rpt]
-  while {[gets $report line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $report
-  puts "eco: round $round routed [dict size $route_nets] nets, $markers router markers"
-  return $markers
-}
-
-# Check the routed nets against every neighbour
-# Against held nets the router reads fixed special shapes, and on run 007's
-# route it left end-of-line and corner spacing faults on M4 between four
-# rerouted nets and their neighbours that it did not report, while
-# sign-off's check found them. The router's own check runs in sessions of
-# their own (flow/route_check.tcl), and a marker that names a routed net
-# puts that net into the next round.
-proc check_round {round route_nets} {
-  global reports
-  set faulty [route_check $::flow_build/5_4_eco_check.odb $reports/eco_check_$round $route_nets found at_edges]
-  puts "eco: check $round: $at_edges markers at the check's tile edges left out"
-  puts "eco: check $round: $found markers on routed nets, [dict size $faulty] nets to route again"
-  return $faulty
-}
-
 # Route, check, and route again what the check finds, three rounds at most
+# The first round and its check run in this session. Each later round runs
+# in a session of its own (FLOW_ECO_ROUND, above) on the block as the last
+# round wrote it, since a later round in the session that routed the first
+# stopped the router: a held neighbour at fault (_16697_ on the 8533 grade's
+# run 022) had pins that its guides did not cover (DRT-0215, then DRT-0218),
+# both with guides from a global route in that session and with those of
+# the routed database, while a fresh session routed the same neighbour and
+# its changed net on the routed database's guides without a marker. The
+# session that ends the rounds fills the rows and writes the block.
 set route_nets $torn_nets
 set markers [route_round 1 $route_nets 0]
-for {set round 1} {1} {incr round} {
-  set faulty [check_round $round $route_nets]
-  if {[dict size $faulty] == 0} break
-  if {$round == 3} {
-    puts "eco: the router's check still finds faults on the routed nets after three rounds, see $reports/eco_check_${round}_*.rpt"
-    break
-  }
-  # Only the routed nets at fault are routed again, on the guides of their
-  # last route, and their held neighbours keep their wires. On run 009's ECO,
-  # routing the nets at fault together with their neighbours stopped the
-  # router with DRT-0218 (guide not connected, four nets), both after a
-  # global route of those nets and on each net's earlier guides.
-  set again [dict create]
-  set need_global 0
-  dict for {name flag} $faulty {
-    if {![dict exists $route_nets $name]} continue
-    dict set again $name 1
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+set faulty [check_round 1 $route_nets]
+if {[dict size $faulty] == 0} {
+  write_routed_block $flow_build/5_4_eco.odb
+} else {
+  write_db $flow_build/5_4_eco_round.odb
+  for {set round 2} {$round <= 3} {incr round} {
+    set nets_file $flow_build/5_4_eco_round_nets.txt
+    set result_file $flow_build/5_4_eco_round_result.txt
+    set out [open $nets_file w]
+    puts $out [join [dict keys $faulty] \n]
+    close $out
+    file delete $result_file
+    exec env FLOW_ECO_ROUND=$round FLOW_ECO_ROUND_DB=$flow_build/5_4_eco_round.odb \
+      FLOW_ECO_ROUND_NETS=$nets_file FLOW_ECO_ROUND_RESULT=$result_file \
+      FLOW_ECO_ROUND_LAST=[expr {$round == 3}] {*}[expr {$route_passes ne "" ? [list FLOW_ECO_ROUTE_PASSES=$route_passes] : {}}] \
+      openroad -exit -no_init -threads $flow_threads [info script] >@ stdout 2>@ stderr
+    if {![file exists $result_file]} {
+      error "eco: round $round wrote no result $result_file"
     }
-    if {[llength [$net getGuides]] == 0} {
-      set need_global 1
+    set in [open $result_file]
+    set result [read $in]
+    close $in
+    if {[llength $result] != 3 || ![string is integer -strict [lindex $result 0]] ||
+        [lindex $result 1] ni {written continue}} {
+      error "eco: unparsed result of round $round: $result"
     }
+    lassign $result markers state faulty_names
+    set faulty [dict create]
+    foreach name $faulty_names {
+      dict set faulty $name 1
+    }
+    if {$state eq "written"} break
   }
-  puts "eco: round [expr {$round + 1}]: [dict size $again] of the [dict size $faulty] nets at fault were routed in this stage and are routed again[expr {$need_global ? {, after a global route} : {}}]"
-  set faulty $again
-  set route_nets $faulty
-  set markers [route_round [expr {$round + 1}] $route_nets $need_global]
+  file delete $flow_build/5_4_eco_round.odb
+}
+if {[dict size $faulty] > 0} {
+  puts "eco: the router's check still finds faults on the routed nets after three rounds, see $reports/eco_check_3_*.rpt"
 }
 puts "eco: $markers markers after detailed routing"
-step_done "detailed route"
+step_done "detailed route and fill"
 
-# Fill the rows again
-filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-check_placement -verbose
-global_connect
-check_supplies
-report_design_area
-step_done "fill"
-
-# Write the block, then report it on its new wires
-write_db $flow_build/5_4_eco.odb
-puts "eco: written $flow_build/5_4_eco.odb"
+# Report the written block on its new wires
+# This session's netlist is the block's: the later rounds change wires only,
+# and the fillers have no signal pins.
 extract_corners $flow_build/5_4_eco.odb $flow_build/5_4_eco.spef
 report_corners "after the ECO"
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
@@ -720,12 +785,10 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 step_done "final extraction"
 
-# Require a clean, complete route
+# Require a clean route
 # A capped trial keeps its markers for sign-off to find, as the detailed
-# route stage does, but every net must still be connected.
-if {![design_is_routed -verbose]} {
-  error "eco: some nets are not routed"
-}
+# route stage does; every net was found connected when the block was
+# written.
 if {$markers == 0} {
   puts "eco: every net routed, no marker"
 } elseif {$route_passes ne ""} {

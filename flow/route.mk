@@ -49,7 +49,7 @@ detail-route: global-route
 # ECO_ROUTE_PASSES caps its router for a trial, as ROUTE_PASSES does.
 ECO_ROUTE_PASSES ?=
 eco: detail-route
-	@$(FLOW_STAGE) eco "$(FLOW_BUILD)/detail-route.stamp flow/eco.tcl flow/wire_patches.tcl flow/route_check.tcl $(ROUTE_TCL) $(FLOW_SDC)" \
+	@$(FLOW_STAGE) eco "$(FLOW_BUILD)/detail-route.stamp flow/eco.tcl flow/eco_route.tcl flow/wire_patches.tcl flow/route_check.tcl $(ROUTE_TCL) $(FLOW_SDC)" \
 	  "$(FLOW_BUILD)/5_4_eco.odb" env FLOW_ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) $(FLOW_OPENROAD) flow/eco.tcl
 	@grep '^eco:' $(FLOW_BUILD)/logs/eco.log
 

@@ -20,8 +20,38 @@ if {[info exists ::env(ROUTE_CHECK_DB)]} {
   exit
 }
 
-# Check the nets in a dict around their pins and return the nets at fault
-# The check covers each cluster of the nets' pin boxes, widened by 3 um. A
+# The box round a net's pins and wires
+# A routed wire can leave its pins' box: on the 8533 grade's ECO (run 014)
+# net12239, with its pins between y = 92.7 and 116.5 um, ran an M3 wire up
+# to y = 135.5 um, and its fault at y = 132.8 um lay outside a box round its
+# pins, so the second round's check did not see it.
+proc route_check_net_box {net} {
+  set box [$net getTermBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set x1 [expr {min($x1, [$shape xMin])}]
+        set y1 [expr {min($y1, [$shape yMin])}]
+        set x2 [expr {max($x2, [$shape xMax])}]
+        set y2 [expr {max($y2, [$shape yMax])}]
+      }
+    }
+  }
+  list $x1 $y1 $x2 $y2
+}
+
+# Check the nets in a dict around their pins and wires and return the nets at fault
+# The check covers each cluster of the nets' boxes (pins and wires), widened by 3 um. A
 # marker that names one of the nets counts, and each signal or clock net
 # that it names is returned as at fault. The block is written to database,
 # which is removed afterwards; reports are named prefix_COLUMN_ROW.rpt.
@@ -36,9 +66,9 @@ proc route_check {database prefix route_nets found_name edges_name} {
   dict for {name flag} $route_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getTermCount] < 2} continue
-    set box [$net getTermBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign [route_check_net_box $net] x1 y1 x2 y2
+    lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+      [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
   }
   # Merge overlapping boxes
   set merged 1
