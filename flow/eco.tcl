@@ -702,24 +702,23 @@ foreach net [$block getNets] {
     lappend torn $name
   }
 }
-set torn_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
-    dict set torn_nets [$net getName] 1
-  }
-}
 puts "eco: [llength $torn] nets torn up, $crossing of them for wires across changed cells"
 step_done "tear-up"
 
 # Route the changed nets globally
+# Every net left without wires afterwards is routed in detail: the
+# incremental global route can take the wires of nets beside the changed
+# ones when it routes them again. On the 8533 grade (run 022, with clock
+# leaves cut) 325 nets were torn up here and 771 had no wires after the
+# global route; routing only the first lot left the others open.
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-set unrouted 0
+set torn_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
+    dict set torn_nets [$net getName] 1
   }
 }
-puts "eco: $unrouted nets left for the detailed router"
+puts "eco: [dict size $torn_nets] nets left for the detailed router"
 step_done "incremental global route"
 
 # Route, check, and route again what the check finds, three rounds at most
