@@ -543,6 +543,22 @@ How its closure differs from A0's:
   ``u_drain.new_line_q``, at 58.9 ps on placement estimates, read 108.9 ps
   at TT, and its registers were the latest port registers (port skew
   48.4 ps).
+- The ECO stage cuts a clock leaf whose register clock pins read over 54 ps
+  (90% of the 60-ps limit) at TT on the routed, extracted wires: the
+  leaf's loads are halved along the longer side of their box until each
+  group spans at most 35 um, and each group but the one nearest the leaf's
+  buffer gets a copy of the buffer at its centre, fed from the same parent
+  net. The cut is made on the routed block, where the slew is known, and
+  touches no other leaf, so the launching ``ent_ready`` registers keep
+  their clock arrival (run 020 cut the wide leaves at the clock tree step
+  instead, and those registers came out 23 ps later). A0's register clock
+  pins read at most 36.9 ps, so A0's ECO stage cuts nothing.
+- The ECO stage routes a net at fault again together with the held
+  neighbour that its marker names, in a session of its own for each round
+  after the first, and checks a box round each routed net's wires as well
+  as its pins. On run 014 two end-of-line faults between a changed net and
+  a held neighbour had stayed through three rounds that routed the changed
+  net alone.
 - The worst paths at global route run from the merge unit's ready flags
   (``ent_ready``) through the drain's line selection to its credit counters
   and the entries' close flags. They cross the die twice: on run 014 the
@@ -559,5 +575,11 @@ port skew 48.4 ps and two end-of-line faults that the ECO stage left, and
 passed every other check of ``signoff/biu_8533.toml`` and the own scripts
 (the run record *Grade run 014*). Two placement trials (run 015) did not
 reach the worst paths, and the drain patch (runs 017 and 018) moved them
-into global routing, so run 014's database is still the best. The views
-build from it (run 019). ``signoff/pending`` lists what is open.
+into global routing. Run 022 ran ``make signoff-8533`` to its end with the
+ECO stage's clock leaf cut and routing rounds: the route is clean and the
+clock-pin slew is 53.1 ps, but setup is -104.9 ps, hold at FF misses by
+1.3 ps on one scan input, and port skew at SS is 50.4 ps (the run record
+*Grade run 022*). Run 014 keeps the best setup and port skew; the ECO
+stage's setup repair made the routed setup worse on both runs. The views
+build from run 014's database (run 019). ``signoff/pending`` lists what is
+open.

@@ -17,26 +17,39 @@ function at 1066.7 MHz (`clk` 937.5 ps) for a chip whose main clock is
 locked to an LPDDR5X-8533 memory controller, on A0's outline, keep-out and
 pins; the specification describes it in section 8533 grade. `make
 signoff-8533` builds it from the RTL to GDS in `build/8533` and runs its
-sign-off beside the own scripts. It is not signed off and release 1.1 has
-not been made. Run 014, its first routed build, passed 24 sign-off checks
-and every own script, and missed setup (-73.4 ps at SS), clock slew
-(108.9 ps on one leaf), port skew (48.4 ps against 46.9 ps) and routing
-(two end-of-line faults that the ECO stage left); `signoff/pending` gives
-each with its cause. Runs 017 and 018 tried a drain patch for the grade
-that takes the pair decision out of series with the oldest-entry encode
-without changing any cycle (`make grade-equiv` proves it equal to the
-frozen drain wherever the age order over ready entries is total): setup
-after the clock tree improved from -25.4 to -1.3 ps, but the patch's wire
-took global route from -50.9 to -88.8 ps, so the default build leaves it
-out and `GRADE_DRAIN_PATCH=1` applies it. Run 020 cut the grade's wide
-clock leaves alone, which mended their slew on estimates but took global
-route to -68.0 ps, so that rule is not in main either. The grade's views build: run 019
-wrote them from run 014's database, which is not signed off, and their
-check passed. Commits 5a860f0 and 5862c9c changed the flow settings, the
-clock tree step, the stage runner and the ECO stage, which A0 and A1 also
-build from. Run 016 (the run record *Sign-off run 016*) is `make signoff`
-in a clean clone at 5862c9c: SIGNOFF PASS for A0 (28 passed) and A1 (29
-passed) with run 011's figures, and every own script passed.
+sign-off beside the own scripts. It is not signed off, and release 1.1 has
+not been made.
+
+Run 022 (the run record *Grade run 022*) is the first `make signoff-8533`
+that ran to its end on the default sources, with no hand step. Its ECO
+stage cuts clock leaves whose register pins read over 54 ps at TT on the
+routed wires, and routes each net at fault together with its held
+neighbour in later rounds of their own sessions. The route is now clean
+and the clock-pin slew is 53.1 ps (run 014: four end-of-line faults and
+108.9 ps). Setup got worse, -104.9 ps at SS against run 014's -73.4 ps,
+hold at FF misses by 1.3 ps on one scan input, and port skew at SS is
+50.4 ps against 46.9 ps. `signoff/pending` gives each miss with its best
+figure and cause. The ECO stage's setup repair made the routed setup worse
+on both runs that used it.
+
+Earlier attempts: runs 017 and 018 tried a drain patch for the grade that
+takes the pair decision out of series with the oldest-entry encode without
+changing any cycle (`make grade-equiv` proves it equal to the frozen drain
+wherever the age order over ready entries is total). Setup after the clock
+tree improved from -25.4 to -1.3 ps, but the patch's wire took global route
+from -50.9 to -88.8 ps, so the default build leaves it out and
+`GRADE_DRAIN_PATCH=1` applies it. Run 020 cut the grade's wide clock leaves
+at the clock tree step, which mended their slew on estimates but took
+global route to -68.0 ps, so that rule is not in main. The grade's views
+build: run 019 wrote them from run 014's database, which is not signed off,
+and their check passed.
+
+The ECO stage and the router check are files that A0 and A1 also build
+from. Run 023 (the run record *Sign-off run 023*) is `make signoff` at
+d246466 after those changes: SIGNOFF PASS for A0 (29 passed) and A1 (30
+passed) with run 016's figures (setup +19.7 and +12.5 ps, hold +8.3 ps),
+and every own script passed. Run 023 reused the stamps of synthesis to
+placement, whose inputs are those of run 016; it is not a clean clone.
 
 ## Release 1.0.1
 
@@ -74,40 +87,41 @@ commits after ff42c0b change documents only.
 Both revisions are signed off on run 011's databases. The table gives
 every target against run 011's figures: A0's, and A1's where a row names
 A1. The run record lists A1's other figures beside A0's. The last column
-gives the 8533 grade's figures from run 014, which is not signed off, with
-its own limit where it differs from A0's.
+gives the 8533 grade's figures from run 022, which is not signed off, with
+its own limit where it differs from A0's, and run 014's best figure where
+it was better.
 
 | Target | Limit | Measured | Run | 8533 grade |
 |---|---|---|---|---|
-| Stores accepted per cycle, copy loop | 100% | 100% | run 011, sign-off `bench` | 100% (run 014) |
-| Drain, lines that cannot pair | 2.0 cycles/line | 2.000 | run 011, sign-off `bench` | 2.000 (run 014) |
-| Drain, B 2 x SLOTS after AW (no goal) | none | 2.375 | run 011, sign-off `bench` | 2.375 (run 014) |
-| Device-nGnRE store to first W beat | 7 cycles | 6 | run 011, sign-off `bench` | 6 (run 014) |
-| Last B to DSB completion | 4 cycles | 4 | run 011, sign-off `bench` | 4 (run 014) |
+| Stores accepted per cycle, copy loop | 100% | 100% | run 011, sign-off `bench` | 100% (run 022) |
+| Drain, lines that cannot pair | 2.0 cycles/line | 2.000 | run 011, sign-off `bench` | 2.000 (run 022) |
+| Drain, B 2 x SLOTS after AW (no goal) | none | 2.375 | run 011, sign-off `bench` | 2.375 (run 022) |
+| Device-nGnRE store to first W beat | 7 cycles | 6 | run 011, sign-off `bench` | 6 (run 022) |
+| Last B to DSB completion | 4 cycles | 4 | run 011, sign-off `bench` | 4 (run 022) |
 | The same bench figures on A1 | as above | 100%, 2.000, 2.375, 6, 4 | run 011, `signoff/biu_a1.toml` `bench` | the grade is the A1 function: as above |
-| RTL lines and branches covered | 90% | 100%, 100% | run 011, sign-off `coverage` | pass (run 014) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | run 011, sign-off `mutants` | pass (run 014) |
-| Cells at synthesis (SLOTS = 8) | about 50,000 planned, corrected to 70,815 with the reset gates | 70,797 by sign-off's count (70,815 by the synthesis report), of which 4,265 are reset gates | run 011, see the specification, section Size | 70,810 by sign-off's count (run 014) |
+| RTL lines and branches covered | 90% | 100%, 100% | run 011, sign-off `coverage` | pass (run 022) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | run 011, sign-off `mutants` | pass (run 022) |
+| Cells at synthesis (SLOTS = 8) | about 50,000 planned, corrected to 70,815 with the reset gates | 70,797 by sign-off's count (70,815 by the synthesis report), of which 4,265 are reset gates | run 011, see the specification, section Size | 70,810 by sign-off's count (run 022) |
 | Outline | 50% starting utilization, fixed at the freeze | 177.660 x 137.160 um (24,367.8 um2); 51.3% with the reset gates | run 011, floorplan check | A0's: 0 of 684 ports, outline and keep-out differ (run 014, floorplan check) |
 | Setup slack after global route, SS, clock trees built | 0 | +16.3 ps | run 011 | -50.9 ps, goal about -46.9 ps (run 014) |
 | Global route overflow | 0 | 0 | run 011 | 0 (run 014) |
-| Detailed routing | no violation | 0 markers, A0 and A1 (A0: main route clean after seven passes, the ECO stage's 90 nets clean; A1: the 81 changed nets clean after four passes, and the fresh check of them clean) | run 011, sign-off `routing` | main route 0 markers; 4 end-of-line faults left by the ECO stage, pending (run 014) |
-| Setup slack on the routed database, SS | 0 | +19.7 ps (A1: +12.5 ps, on the path to the new status flop) | run 011, sign-off `slack` | **-73.4 ps**, pending (run 014) |
-| Hold slack, FF, func and shift | 0 | +8.3 ps in both modes | run 011, sign-off `slack` | +8.1 ps (run 014) |
-| Removal slack in shift mode | 0 | met | run 011, sign-off `slack` | met (run 014) |
-| Slew and load | 0.32 ns | no pin over | run 011, sign-off `electrical` | no pin over (run 014) |
-| Clock slew, TT | 60 ps | 36.9 ps | run 011, sign-off `clocks` | **108.9 ps**, 34 pins over, pending (run 014) |
-| Port skew | 53.6 ps | 48.0 ps | run 011, sign-off `clocks` | limit 46.9 ps: **48.4 ps**, pending (run 014) |
-| DRC and LVS | no class beyond a stock block's | none; LVS pass | run 011, sign-off `drc` and `lvs` | none; LVS pass (run 014) |
-| Cells after routing | 100,000 at most | 79,008 | run 011 | 84,259 (run 014) |
-| Spare share and farthest cell | 3%, 15 um | 3.38%, 13.74 um | run 011, spare check | 3.32%, 13.74 um (run 014) |
-| Power, TT workload | none given | 35.16 mW (macros 16.23 mW, an estimate) | run 011, sign-off `power` | 40.76 mW (macros 18.57 mW, an estimate; run 014) |
-| Static IR drop | 3% | 1.54% | run 011, sign-off `ir` | 2.14% (run 014) |
-| Four-state check on the netlists | no unknown control output | pass on A0's synthesized, stitched and final netlists and on A1's final netlist | run 011 | pass on its three netlists (run 014) |
-| Scan shift simulation | every chain shifts | pass, A0 and A1 | run 011 | pass (run 014) |
+| Detailed routing | no violation | 0 markers, A0 and A1 (A0: main route clean after seven passes, the ECO stage's 90 nets clean; A1: the 81 changed nets clean after four passes, and the fresh check of them clean) | run 011, sign-off `routing` | 0 violations: main route clean, the ECO stage's 771 nets and 2 held neighbours clean after two rounds (run 022; run 014 left 4 end-of-line faults) |
+| Setup slack on the routed database, SS | 0 | +19.7 ps (A1: +12.5 ps, on the path to the new status flop) | run 011, sign-off `slack` | **-104.9 ps**, pending (run 022); best -73.4 ps (run 014) |
+| Hold slack, FF, func and shift | 0 | +8.3 ps in both modes | run 011, sign-off `slack` | **-1.3 ps** at FF in both modes, one scan input, pending (run 022); +8.1 ps on run 014 |
+| Removal slack in shift mode | 0 | met | run 011, sign-off `slack` | met (run 022) |
+| Slew and load | 0.32 ns | no pin over | run 011, sign-off `electrical` | no pin over (run 022) |
+| Clock slew, TT | 60 ps | 36.9 ps | run 011, sign-off `clocks` | 53.1 ps (run 022; run 014: 108.9 ps) |
+| Port skew | 53.6 ps | 48.0 ps | run 011, sign-off `clocks` | limit 46.9 ps: **50.4 ps** at SS, pending (run 022); best 48.4 ps (run 014) |
+| DRC and LVS | no class beyond a stock block's | none; LVS pass | run 011, sign-off `drc` and `lvs` | none; LVS pass (run 022) |
+| Cells after routing | 100,000 at most | 79,008 | run 011 | 84,276 (run 022) |
+| Spare share and farthest cell | 3%, 15 um | 3.38%, 13.74 um | run 011, spare check | 3.32%, 13.74 um (run 022) |
+| Power, TT workload | none given | 35.16 mW (macros 16.23 mW, an estimate) | run 011, sign-off `power` | 40.81 mW (macros 18.57 mW, an estimate; run 022) |
+| Static IR drop | 3% | 1.54% | run 011, sign-off `ir` | 2.14% (run 022) |
+| Four-state check on the netlists | no unknown control output | pass on A0's synthesized, stitched and final netlists and on A1's final netlist | run 011 | pass on its three netlists (run 022) |
+| Scan shift simulation | every chain shifts | pass, A0 and A1 | run 011 | pass (run 022) |
 | Hand-off views | A0 and A1, keep-out free in the abstract | both built by `make handoff` on run 011's databases, each model in a session of its own; the abstract leaves the keep-out free on 15 layers, no shape of the block lies in it, and the check passed (39 items each) | run 012 | built from run 014's database, which is not signed off; check passed (40 items), 9 self-test faults caught (run 019) |
 | A1 stepping | signed off, base layers equal | signed off: 3 and 27 spare cells (limit 30), no cell added, removed, moved or resized, the 20 base layers identical to A0's, `frozen` and `equiv` pass | run 011 | not applicable |
-| Signed off | SIGNOFF PASS | A0: SIGNOFF PASS (28 checks passed, 6 not applicable). A1: SIGNOFF PASS (29 checks passed, 5 not applicable). With `--release`: both SIGNOFF PASS | run 011 | **SIGNOFF FAIL**: slack, clocks, routing, record (24 passed) on run 014; open in `signoff/pending` |
+| Signed off | SIGNOFF PASS | A0: SIGNOFF PASS (28 checks passed, 6 not applicable). A1: SIGNOFF PASS (29 checks passed, 5 not applicable). With `--release`: both SIGNOFF PASS | run 011 | **SIGNOFF FAIL** on run 022: 25 passed; slack, clocks and record open in `signoff/pending`; routing failed only on its stale pending row, since taken out |
 
 The RTL is frozen from commit bbebdf9 on, as the specification describes in
 section RTL freeze.
