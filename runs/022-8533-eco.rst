@@ -123,8 +123,21 @@ What it decided
   the cells that it resizes or swaps, and the stage routes all of them
   again against held neighbours. Run 014 stays the best figure for setup.
 - The hold miss of 1.3 ps on one scan input is new on this run, and port
-  skew at SS is 2.0 ps worse than run 014's. Neither was traced further in
-  this session.
+  skew at SS is 2.0 ps worse than run 014's. Both come from the cut's
+  parent nets, routed again with the buffer copies on them, which slowed
+  the cut leaves' siblings. Read on both final databases with the same
+  script:
+
+  ================================================ ========= =========
+  Sibling buffer delay                             Run 014   Run 022
+  ================================================ ========= =========
+  ``clkbuf_2_1_0_u_merge.g_tag[13].gated_clk``, FF 24.1 ps   45.4 ps
+  ``clkbuf_leaf_67_clk_regs``, SS                  52.5 ps   73.9 ps
+  ================================================ ========= =========
+
+  The first clocks the hold path's capture register ``u_merge.ent_line[506]``
+  (hold +20.7 ps on run 014), the second the latest port register
+  ``u_drain.new_line_q[9]`` (399.4 ps on run 014, 422.1 ps on run 022).
 
 A0's ECO stage with the same changes is run 023 (the run record *Sign-off
 run 023*): unchanged, and A0 and A1 signed off.

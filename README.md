@@ -28,8 +28,10 @@ neighbour in later rounds of their own sessions. The route is now clean
 and the clock-pin slew is 53.1 ps (run 014: four end-of-line faults and
 108.9 ps). Setup got worse, -104.9 ps at SS against run 014's -73.4 ps,
 hold at FF misses by 1.3 ps on one scan input, and port skew at SS is
-50.4 ps against 46.9 ps. `signoff/pending` gives each miss with its best
-figure and cause. The ECO stage's setup repair made the routed setup worse
+50.4 ps against 46.9 ps; both of these come from the cut leaves' parent
+nets, which were routed again with the buffer copies on them and slowed
+the cut leaves' siblings by about 21 ps. `signoff/pending` gives each miss
+with its best figure and cause. The ECO stage's setup repair made the routed setup worse
 on both runs that used it.
 
 Earlier attempts: runs 017 and 018 tried a drain patch for the grade that
