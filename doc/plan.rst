@@ -580,6 +580,7 @@ ECO stage's clock leaf cut and routing rounds: the route is clean and the
 clock-pin slew is 53.1 ps, but setup is -104.9 ps, hold at FF misses by
 1.3 ps on one scan input, and port skew at SS is 50.4 ps (the run record
 *Grade run 022*). Run 014 keeps the best setup and port skew; the ECO
-stage's setup repair made the routed setup worse on both runs. The views
+stage's setup repair made the routed setup worse on both runs, and a trial
+without it (run 024) kept the routed -67.0 ps. The views
 build from run 014's database (run 019). ``signoff/pending`` lists what is
 open.

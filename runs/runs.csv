@@ -26,3 +26,4 @@ run,level,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell are
 021-signoff-scratch,biu and biu_a1,39f4793+2,sign-off on a scratch branch (ports' reference on routed wires; A0 SIGNOFF PASS +14.6 ps; A1 FAIL slack -15.8 ps; not in main),14.6,0.0,8.1,0,0,10746.3,78800
 022-8533-eco,biu_8533,d246466,sign-off (ECO stage with clock leaf cut and routing rounds passed; routing clean; clock slew 53.1 ps; setup and hold at FF miss; SIGNOFF FAIL only on the stale routing row),-104.9,-10829.3,-1.3,0,0,11106.2,84276
 023-signoff,biu and biu_a1,d246466,sign-off after the ECO stage's changes (A0 SIGNOFF PASS 29 passed; A1 SIGNOFF PASS 30 passed; run 016's figures),19.7,0.0,8.3,0,0,10764.0,79008
+024-8533-eco-trial,biu_8533,a7905af+1,ECO stage (trial in a scratch clone: setup repair left out; failed on 2 router markers that the fresh check did not find; not signed off),-67.0,-6277.5,2.5,0,2,,

@@ -32,7 +32,8 @@ hold at FF misses by 1.3 ps on one scan input, and port skew at SS is
 nets, which were routed again with the buffer copies on them and slowed
 the cut leaves' siblings by about 21 ps. `signoff/pending` gives each miss
 with its best figure and cause. The ECO stage's setup repair made the routed setup worse
-on both runs that used it.
+on both runs that used it; a trial without it (run 024, not in main) kept
+the routed -67.0 ps and hold +2.5 ps at FF.
 
 Earlier attempts: runs 017 and 018 tried a drain patch for the grade that
 takes the pair decision out of series with the oldest-entry encode without
