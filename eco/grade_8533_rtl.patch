@@ -1,6 +1,6 @@
 --- a/rtl/biu_drain.sv
 +++ b/rtl/biu_drain.sv
-@@ -128,11 +128,13 @@
+@@ -130,11 +130,13 @@
    logic [37:0]                     issued_line2;
    logic                            issued_single;
    logic [2:0]                      second_cause;
@@ -14,9 +14,9 @@
    logic                            single;
 -  logic                            pairable;
    logic                            pair;
-   logic                            select;
-   logic [SLOTS-1:0]                slot_free_onehot;
-@@ -244,12 +246,33 @@
+   logic                            lower_ready;
+   logic                            upper_ready;
+@@ -266,12 +268,33 @@
      end
      second_attr = '0;
      second_cause = '0;
@@ -53,7 +53,7 @@
      end
    end
  
-@@ -262,13 +285,12 @@
+@@ -284,8 +307,7 @@
    end
  
    assign single = (oldest & ent_single) != '0;
@@ -61,9 +61,12 @@
 -  assign pair = pairable && second_ready && (credits_q >= 4'd4);
 +  assign pair = (oldest & pair_ok) != '0;
  
+   // A lower line's link to the line allocated in the last cycle is written
+   // only at the end of this one. When both lines are ready now, the lower
+@@ -307,7 +329,7 @@
    // Two credits cover any burst but a pair, which asks for four itself, so
    // the select does not wait for the pair decision.
-   assign select = can_select && (ent_ready != '0) && (credits_q >= 4'd2);
+   assign select = can_select && !link_hold && (ent_ready != '0) && (credits_q >= 4'd2);
 -  assign drain_select = (select ? oldest : '0) | ((select && pair) ? second : '0);
 +  assign drain_select = select ? (oldest | (pair ? second : '0)) : '0;
  

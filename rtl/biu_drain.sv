@@ -92,6 +92,8 @@ module biu_drain
   logic [3:0]                      new_sid_q;
   logic [ENTRIES-1:0]              live;
   logic [ENTRIES-1:0]              same_page;
+  logic [ENTRIES-1:0]              prev_found;
+  logic [ENTRIES-1:0]              prev_found_q;
   logic [ENTRIES-1:0]              link_prev;
   logic [ENTRIES-1:0]              link_next;
   logic                            next_found;
@@ -134,6 +136,10 @@ module biu_drain
   logic                            single;
   logic                            pairable;
   logic                            pair;
+  logic                            lower_ready;
+  logic                            upper_ready;
+  logic                            link_hold;
+  logic                            link_held_q;
   logic                            select;
   logic [SLOTS-1:0]                slot_free_onehot;
   logic [3:0]                      credits_kept;
@@ -176,6 +182,23 @@ module biu_drain
     end
   end
 
+  // Lower neighbours of the line at the intake head, found in the cycle
+  // in which it may be allocated and registered for the cycle after. An
+  // entry that is live in that cycle and was not the one allocated was live
+  // before with the same tag, so the registered compare stands for one made
+  // on the new_* registers.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      prev_found[e] = ent_attr[e] == alloc_attr && ent_sid[e] == alloc_sid
+                      && ent_line[e][37:6] == alloc_line[37:6] && ent_line[e][5:0] != 6'h3f
+                      && ent_line[e][5:0] + 6'd1 == alloc_line[5:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prev_found_q <= prev_found;
+  end
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       same_page[e] = live[e] && !link_new_q[e] && ent_attr[e] == new_attr_q && ent_sid[e] == new_sid_q
@@ -183,8 +206,7 @@ module biu_drain
       // The new_* registers keep the last allocation until the next one, and
       // its entry can drain and be reused meanwhile, so link to it only in
       // the cycle after it is made.
-      link_prev[e] = new_valid_q && same_page[e] && ent_line[e][5:0] != 6'h3f
-                     && ent_line[e][5:0] + 6'd1 == new_line_q[5:0];
+      link_prev[e] = new_valid_q && live[e] && !link_new_q[e] && prev_found_q[e];
       link_next[e] = same_page[e] && new_line_q[5:0] != 6'h3f && new_line_q[5:0] + 6'd1 == ent_line[e][5:0];
     end
     next_found = link_next != '0;
@@ -265,9 +287,26 @@ module biu_drain
   assign pairable = ctl_pair_en && !single && (oldest & ent_page_end) == '0;
   assign pair = pairable && second_ready && (credits_q >= 4'd4);
 
+  // A lower line's link to the line allocated in the last cycle is written
+  // only at the end of this one. When both lines are ready now, the lower
+  // one could be taken alone a cycle before its link exists, so the select
+  // waits for this one cycle, never for two running. The terms are all
+  // registered, so the hold stays off the oldest-entry path.
+  assign lower_ready = attr_gathers(new_attr_q) && ((prev_found_q & ~link_new_q & ent_ready) != '0);
+  assign upper_ready = (link_new_q & (ent_ready | ent_pair_ready)) != '0;
+  assign link_hold = ctl_pair_en && new_valid_q && !link_held_q && lower_ready && upper_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_held_q <= 1'b0;
+    end else begin
+      link_held_q <= link_hold;
+    end
+  end
+
   // Two credits cover any burst but a pair, which asks for four itself, so
   // the select does not wait for the pair decision.
-  assign select = can_select && (ent_ready != '0) && (credits_q >= 4'd2);
+  assign select = can_select && !link_hold && (ent_ready != '0) && (credits_q >= 4'd2);
   assign drain_select = (select ? oldest : '0) | ((select && pair) ? second : '0);
 
   // lowest free slot

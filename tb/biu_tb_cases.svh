@@ -1623,6 +1623,45 @@
     end
     case_end();
 
+    // Two adjacent lines of one ID and merging type, where the barrier that
+    // closes both comes with the upper line's store, leave as one pair burst
+    // (interface specification, When requests meet, Drain and ordering).
+    // The lower line is ready in the cycle after the upper line is
+    // allocated, which is the cycle in which its link is found.
+    case_start("pair closed by the upper line's barrier");
+    begin
+      bit [2:0] attrs[2] = '{ATTR_NORMAL, ATTR_GRE};
+      bit [1:0] kinds[2] = '{BAR_DMB, BAR_DSB};
+      int n = 0;
+      reg_write(REG_CTRL, 32'h7);
+      reg_write(REG_TIMEOUT, 1023);
+      set_b_latency(0, 0);
+      foreach (attrs[a])
+        foreach (kinds[k])
+          for (int gap = 0; gap < 4; gap++) begin
+            bit [43:0] line = 44'h0_0200_0400 + 44'(4096 * n);
+            string what = $sformatf("%s lines, %s with the upper store %0d idle cycles after the lower one",
+                                    either(attrs[a] == ATTR_NORMAL, "Normal", "Device-GRE"),
+                                    either(kinds[k] == BAR_DMB, "DMB", "DSB"), gap);
+            n++;
+            seq = model.stores.size();
+            store(line, 16'hFFFF, attrs[a], 4'd1);
+            stimulus.push_store_barrier(line + 44'h40, 16'hFFFF, attrs[a], 4'd1, kinds[k], gap);
+            wait_quiet(2000);
+            expect_gap(seq, seq + 1, longint'(gap + 1), what);
+            expect_merged(seq, seq + 1, 1, what);
+            begin
+              biu_burst b = burst_record(seq);
+              if (b != null && (b.addr != line || b.len != 3 || b.data.size() != 4))
+                fail($sformatf("%s: the lower line left at %h with awlen %0d and %0d W beats, expected %h, awlen 3 and 4 beats",
+                               what, b.addr, b.len, b.data.size(), line));
+            end
+          end
+      set_b_latency(12, 12);
+      reg_write(REG_TIMEOUT, 64);
+    end
+    case_end();
+
     run_entries_held();
     run_pair_positions();
     run_pair_lines_held();

@@ -37,8 +37,9 @@ package biu_tb_stimulus_pkg;
     endfunction
 
     // store and barrier presented together
-    function void push_store_barrier(bit [43:0] addr, bit [15:0] strb, bit [2:0] attr, bit [3:0] sid, bit [1:0] kind);
-      lsu_op_t op = store_op(addr, fresh_data(addr), strb, attr, sid, 0);
+    function void push_store_barrier(bit [43:0] addr, bit [15:0] strb, bit [2:0] attr, bit [3:0] sid, bit [1:0] kind,
+                                     int gap = 0);
+      lsu_op_t op = store_op(addr, fresh_data(addr), strb, attr, sid, gap);
       op.barrier = 1;
       op.kind = kind;
       ops.push_back(op);
