@@ -72,8 +72,13 @@ set_output_delay {*}$fabric -max 2000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Fabric reset
-# The fabric releases hresetn on an hclk edge, and the AHB front end also uses
-# it directly as a synchronous reset, so it is timed as an AHB input.
+# hresetn asserts asynchronously, and the fabric releases it on an hclk edge.
+# The release is timed here as an AHB input: it reaches the reset synchronizer
+# u_fabric_reset and the front end's response flops, which take it as a
+# synchronous reset. The assertion is not timed. The response flops may take
+# it one edge apart, and the bridge request takes the reset only through
+# u_fabric_reset, at the edge after its payload has loaded from registered
+# terms, so no edge decides both the payload and the request from it.
 set_input_delay {*}$fabric -max 2000 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 

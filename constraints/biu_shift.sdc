@@ -66,8 +66,9 @@ set_output_delay {*}$fabric -max 2000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Fabric reset
-# The fabric releases hresetn on an hclk edge, and the AHB front end also uses
-# it directly as a synchronous reset, so it is timed as an AHB input.
+# test_mode bypasses u_fabric_reset, so in this mode hresetn reaches every
+# flop of the fabric domain's reset from the pin, and the tester drives it on
+# an hclk edge like the AHB inputs.
 set_input_delay {*}$fabric -max 2000 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 

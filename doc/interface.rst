@@ -252,7 +252,7 @@ ahb_hresp      out       1      0: OKAY, 1: ERROR
 A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
 high at a rising edge of ``hclk``. IDLE and BUSY transfers get a zero-wait
 OKAY. Every register access crosses to the main domain, so a read or write
-takes several wait states (four to six at 933 MHz). An access with
+takes several wait states (five to seven at 933 MHz). An access with
 ``ahb_hsize`` other than a word or with ``ahb_haddr[1:0]`` not zero gets the
 two-cycle ERROR response without wait states and has no effect. An access
 that finds the main domain in reset is held for four wait states and then

@@ -278,8 +278,8 @@ Changes for the corrected specification
 The interface specification was corrected in three places after the bench was
 written. The bench follows each correction as below.
 
-Register accesses take four to six wait states at 933 MHz (section AHB-Lite
-subordinate). The wait-state case of the regs run already allowed four.
+Register accesses take five to seven wait states at 933 MHz (section AHB-Lite
+subordinate), and the wait-state case of the regs run checks that range.
 
 A Device store that takes a new entry closes every open Device entry of its
 stream ID with cause conflict (sections LSU store channel and When requests

@@ -49,6 +49,8 @@ module biu_ahb (
   logic        write_q;
   logic [9:0]  addr_q;
 
+  logic        load;
+  logic        loaded_q;
   logic        launch;
   logic        complete;
   logic        refuse;
@@ -84,7 +86,13 @@ module biu_ahb (
   assign transfer_bad = ahb_hsize != SIZE_WORD || ahb_haddr[1:0] != 2'b00;
 
   // step the bridge handshake
-  assign launch = busy_q && main_ready && hrst_n && !req_q && !ack_sync;
+  // The payload loads from registered terms alone, and the request rises one
+  // cycle later from the registered load. The fabric reset, which asserts
+  // asynchronously, thus decides only whether the request rises, and never
+  // at the edge where the payload loads: a request carries whole address and
+  // data of its own transfer, or no request is made.
+  assign load = busy_q && main_ready && !req_q && !ack_sync && !loaded_q;
+  assign launch = loaded_q && main_ready && hrst_n;
   assign complete = busy_q && main_ready && req_q && ack_sync;
   assign refuse = busy_q && !main_ready && (req_q || grace_q == 2'd0);
 
@@ -130,6 +138,14 @@ module biu_ahb (
   // raise request on the synchronized fabric reset
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
+      loaded_q <= 1'b0;
+    end else begin
+      loaded_q <= load;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
       req_q <= 1'b0;
     end else if (launch) begin
       req_q <= 1'b1;
@@ -146,7 +162,7 @@ module biu_ahb (
   // address and data to the main domain.
   biu_clock_gate u_payload_gate (
     .clk(hclk),
-    .enable(launch),
+    .enable(load),
     .scan_en(scan_en),
     .gated_clk(payload_clk)
   );

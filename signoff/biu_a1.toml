@@ -88,9 +88,24 @@ reason = "test_mode bypasses the reset synchronizer, so the tester drives the re
 
 # Fabric reset
 [[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset.u_stage1", "u_fabric_reset.u_stage2"]
+modes = ["func"]
+reason = "hresetn is asserted asynchronously and released through the two-stage reset synchronizer u_fabric_reset"
+
+[[crossing]]
 scheme = "other"
 from = ["hresetn"]
-reason = "hresetn is the AHB bus HRESETn, released on an hclk edge by the fabric and timed as an hclk input; the front end uses it as a synchronous reset and u_fabric_reset releases the bridge logic"
+to = ["u_ahb.hreadyout_q*", "u_ahb.hresp_q*", "u_ahb.busy_q*", "u_ahb.grace_q*"]
+modes = ["func"]
+reason = "the AHB response flops take hresetn as a synchronous reset: the fabric releases it on an hclk edge, timed as an hclk input, and its asynchronous assertion may reach them one edge apart, which changes only the responses of a manager that is itself in reset; the bridge request takes the reset only through u_fabric_reset, at the edge after its payload has loaded from registered terms"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses u_fabric_reset, so the tester drives the fabric reset from its pin on an hclk edge"
 
 # Register bridge
 [[crossing]]

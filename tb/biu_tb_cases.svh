@@ -566,7 +566,7 @@
     reg_check_all("after writes to unmapped offsets", 1);
     case_end();
 
-    // four to six wait states at 933 MHz, over many phases of hclk against clk
+    // five to seven wait states at 933 MHz, over many phases of hclk against clk
     case_start("register access wait states");
     begin
       int counts[int];
@@ -577,8 +577,8 @@
         else
           reg_write(REG_EVENT_MASK, 32'(k));
         counts[ahb_last_waits]++;
-        if (clk_period > 1.061 && clk_period < 1.083 && (ahb_last_waits < 4 || ahb_last_waits > 6))
-          fail($sformatf("register %s took %0d wait states, expected four to six", either(k % 2, "write", "read"),
+        if (clk_period > 1.061 && clk_period < 1.083 && (ahb_last_waits < 5 || ahb_last_waits > 7))
+          fail($sformatf("register %s took %0d wait states, expected five to seven", either(k % 2, "write", "read"),
                          ahb_last_waits));
         wait_clk(k % 3);
       end

@@ -187,6 +187,24 @@ module ahb_tb;
 
   always @(posedge bridge_ack) ack_rises++;
 
+  // While the split-reset case runs, every request must carry the write
+  // under test.
+  logic        split_active = 1'b0;
+  int          split_seen;
+  int          split_reqs;
+  logic [31:0] split_value;
+
+  always @(posedge bridge_req) begin
+    if (split_active) begin
+      split_reqs++;
+      if (!(bridge_write === 1'b1 && bridge_addr === CTRL[11:2] && bridge_wdata === split_value)) begin
+        $display("ERROR request during the split reset carries write %b addr 0x%03h data 0x%08h, want a write of 0x%08h to CTRL at %0t",
+                 bridge_write, {bridge_addr, 2'b00}, bridge_wdata, split_value, $time);
+        errors++;
+      end
+    end
+  end
+
   // transfer list for the manager
   localparam int TRANSFERS = 8;
 
@@ -581,6 +599,64 @@ module ahb_tb;
     end
 
     $display("ahb: %0d cut writes took effect whole, %0d had no effect", took_effect, cut);
+
+    // case 4: the fabric reset seen apart at one edge
+    // hresetn falls right after the edge at which the payload gate's latch
+    // closes on the write's payload, and the latch is forced to take the
+    // reset while every other element of the front end does not. Silicon can
+    // resolve an edge so when the reset asserts inside its setup window;
+    // simulation cannot. The main domain may then take the write whole or
+    // not at all, and nothing else: no request may carry another payload.
+    $display("ahb: fabric reset seen apart by the payload gate and the other elements");
+    for (int kind = 0; kind < 3; kind++) begin
+      old_value = 32'h2;
+      write_reg("setup", CTRL, old_value);
+      write_reg("setup", TIMEOUT, 32'h1C7);
+      write_reg("setup", EVENT_MATCH, 32'h0);
+      // the access before the write: a read, a write to another register, or
+      // a write to the same one
+      case (kind)
+        0: check_reg("previous access, a read", EVENT_MATCH, 32'h0);
+        1: write_reg("previous access, a write", TIMEOUT, 32'h1C7);
+        default: write_reg("previous access, a write to CTRL", CTRL, old_value);
+      endcase
+      tick();
+      new_value = 32'h5;
+      split_value = new_value;
+      split_seen = 0;
+      split_reqs = 0;
+      split_active = 1'b1;
+      add(1'b1, CTRL, new_value);
+      fork
+        run();
+        begin
+          // the cycle before the edge at which the gate opens
+          do @(negedge hclk); while (u_ahb.u_payload_gate.enable !== 1'b1);
+          #0.5;
+          force u_ahb.u_payload_gate.u_icg.int_fwire_test = 1'b0;
+          @(posedge hclk);
+          split_seen = 1;
+          #0.05;
+          hresetn = 1'b0;
+          #0.2;
+          release u_ahb.u_payload_gate.u_icg.int_fwire_test;
+          repeat (2) @(posedge hclk);
+          #0.2;
+          hresetn = 1'b1;
+          #0.8;
+        end
+      join
+      expect_true("the split edge was reached", split_seen == 1);
+      repeat (4) tick();
+      split_active = 1'b0;
+      check_reg("CTRL holds the old or the new value", CTRL, ctl_pair_en ? new_value : old_value);
+      expect_true("CTRL outputs whole", {ctl_parity_inject, ctl_pair_en, ctl_gre_combine_en, ctl_combine_en}
+                  == 4'(ctl_pair_en ? new_value : old_value));
+      check_reg("TIMEOUT not hit", TIMEOUT, 32'h1C7);
+      check_reg("EVENT_MATCH not hit", EVENT_MATCH, 32'h0);
+      $display("ahb: previous access %0d, %0d requests during the split write, CTRL %s", kind, split_reqs,
+               ctl_pair_en ? "written" : "kept");
+    end
 
     if (errors == 0) begin
       $display("PASS ahb_tb");
