@@ -43,8 +43,8 @@ waiting for the main domain when ``rst_n`` fell is ended with ERROR.
 the fabric side sees every main reset.
 
 ``hresetn`` resets only the AHB front end. ``ahb_hreadyout`` is high with an
-OKAY response from the first rising edge of ``hclk`` at which ``hresetn`` is
-low until it rises. A request that had already been
+OKAY response at every rising edge of ``hclk`` after the first one at which
+``hresetn`` is low, until ``hresetn`` rises. A request that had already been
 passed to the main domain is finished there, so a register write whose
 request reached the main domain before ``hresetn`` fell takes effect with its
 full address and data. No other state of the main domain changes, and LSU and
@@ -59,7 +59,8 @@ LSU store channel
 
 A store is transferred when ``lsu_st_valid`` and ``lsu_st_ready`` are both
 high at a rising edge of ``clk``. The payload must be stable while
-``lsu_st_valid`` is high and ``lsu_st_ready`` is low.
+``lsu_st_valid`` is high and ``lsu_st_ready`` is low. A valid may fall again
+without a transfer.
 
 ================ ========= ====== ==============================================
 Port             Direction Width  Description
@@ -88,7 +89,12 @@ attr Memory type            Merges        Pairs       AWCACHE
 5-7  reserved               as attr 4     as attr 4   4'b0000
 ==== ====================== ============= =========== ===========
 
+Reserved codes 5 to 7 are taken as 4 everywhere, the ``EVENT`` memory-type
+field included.
+
 "Merges" assumes that combining is enabled (``CTRL``). A store of a merging
+type taken with its combining off takes its own closed entry, leaves as a
+one-line burst and counts under ``CLOSE_DISABLE``. A store of a merging
 type either merges into the open entry that holds its line with the same
 memory type and stream ID, or opens a new entry. A store of a non-merging
 type always takes an entry of its own, which is closed at once. A Device
@@ -108,6 +114,10 @@ lsu_bar_ready    out       1      Barrier accepted at this edge (registered)
 lsu_bar_kind     in        2      0: DMB, 1: DMB LD, 2: DSB, 3: acts as DSB
 ================ ========= ====== ==============================================
 
+A barrier is transferred when ``lsu_bar_valid`` and ``lsu_bar_ready`` are
+both high at a rising edge of ``clk``. A valid may fall again without a
+transfer.
+
 Stores and barriers enter one in-order intake queue. A barrier is ordered
 after every store accepted before it. A store and a barrier accepted at the
 same edge are ordered store first. A DMB or a DSB closes all open entries, so
@@ -121,7 +131,8 @@ like the other barriers. In both revisions it takes one place in the intake
 queue and is accepted like any other barrier.
 
 After a DSB has been accepted, ``lsu_st_ready`` and ``lsu_bar_ready`` are low
-from the next edge until the edge after its completion beat.
+at every edge from the one after the DSB is accepted through the one at which
+``lsu_cpl_valid`` is high, and the DSB holds them low no longer.
 
 LSU completion channel
 ----------------------
@@ -137,6 +148,8 @@ A DSB completes when every store accepted before it has received its B
 response. ``lsu_cpl_err`` is high when any store accepted since the previous
 completion received a B response other than OKAY, or had a byte parity error
 when its line was read. There is no ready: the LSU always takes the beat.
+A DSB whose older stores all have their B responses completes 4 cycles after
+it is accepted.
 
 Without contention and with the AXI subordinate always ready,
 ``lsu_cpl_valid`` rises at most 4 cycles after the last older B handshake,
@@ -203,7 +216,8 @@ Order on AXI
 ~~~~~~~~~~~~
 
 The subordinate may reorder responses across IDs. The block keeps these
-rules, and a checker of the testbench must hold it to them:
+rules, and a checker of the testbench must hold it to them. An AW is issued
+when ``axi_awvalid`` rises.
 
 1. Two writes that touch one 64-byte line reach AXI in program order, and
    the younger AW is not issued before the older one's B response. Memory
@@ -330,7 +344,9 @@ entry, and closes every open entry (cause disable) within two ``clk`` cycles
 of the write reaching the main domain. A store takes the enables that are in
 force at the edge that accepts it, so stores accepted before an enable
 changes, and still waiting in the intake queue, follow the old setting. ``gre_combine_en`` low does the same for
-Device-GRE stores and entries only. ``pair_en`` low sends every line in a
+Device-GRE stores and entries only. While ``combine_en`` is low, an open
+entry closes (cause disable) at the end of the cycle after it opens, and
+likewise a Device-GRE entry while ``gre_combine_en`` is low. ``pair_en`` low sends every line in a
 burst of its own. A new ``TIMEOUT`` applies to entries opened after the write;
 an open entry keeps the timeout that it was opened with. An entry opened in
 cycle *a* with timeout *T* closes at the end of cycle *a* + *T* + 1 unless
@@ -339,7 +355,8 @@ into it.
 
 ``parity_inject`` set makes every store written to the line store carry
 inverted byte parity, so that its line reports a parity error when it is
-read. It is a test feature and is normally low.
+read. It is a test feature and is normally low. A store takes
+``parity_inject`` when it leaves the intake queue.
 
 When requests meet
 ------------------
@@ -358,6 +375,10 @@ with the same type and stream ID             entry's bytes
 Store reaches an open entry of its line      That entry closes in the same
 with another type or stream ID               cycle, the store allocates a new
                                              entry that waits for it (rule 1)
+Store that cannot merge (its combining off)  That entry closes in the same
+reaches an open entry of its line with the   cycle (cause conflict), and the
+same type and stream ID                      store allocates a new entry that
+                                             waits for it (rule 1)
 Merge and timeout of that entry in one cycle The store merges, then the entry
                                              closes; its bytes leave with the
                                              line
@@ -371,14 +392,18 @@ Two stream IDs on one line                   Each later store closes the other
                                              ID's open entry; the line leaves
                                              in program order (rule 1)
 All 32 entries busy                          The store waits at the head of the
-                                             queue; ``lsu_st_ready`` falls once
-                                             the queue is full
+                                             queue; ``lsu_st_ready`` and
+                                             ``lsu_bar_ready`` fall once the
+                                             queue is full
 Fewer than four entries free in a cycle      The oldest open entry closes at
                                              the end of the next cycle (cause
                                              pressure), one per cycle
 Several close causes in one cycle            The line counts once, under the
                                              first of conflict, barrier,
-                                             disable, timeout, pressure
+                                             disable, timeout, pressure. An
+                                             entry closed at allocation counts
+                                             under single or disable, whatever
+                                             its item carries
 ============================================ ==================================
 
 Drain and ordering
