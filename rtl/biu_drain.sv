@@ -87,13 +87,13 @@ module biu_drain
   logic [ENTRIES-1:0]              link_new_q;
   logic                            new_valid_q;
   logic [4:0]                      link_index_q;
-  logic [37:0]                     new_line_q;
-  logic [2:0]                      new_attr_q;
-  logic [3:0]                      new_sid_q;
+  logic                            new_gathers_q;
   logic [ENTRIES-1:0]              live;
-  logic [ENTRIES-1:0]              same_page;
+  logic [ENTRIES-1:0]              head_page;
   logic [ENTRIES-1:0]              prev_found;
   logic [ENTRIES-1:0]              prev_found_q;
+  logic [ENTRIES-1:0]              next_line;
+  logic [ENTRIES-1:0]              next_line_q;
   logic [ENTRIES-1:0]              link_prev;
   logic [ENTRIES-1:0]              link_next;
   logic                            next_found;
@@ -176,38 +176,36 @@ module biu_drain
     end
     if (alloc_valid) begin
       link_index_q <= alloc_index;
-      new_line_q <= alloc_line;
-      new_attr_q <= alloc_attr;
-      new_sid_q <= alloc_sid;
     end
   end
 
-  // Lower neighbours of the line at the intake head, found in the cycle
-  // in which it may be allocated and registered for the cycle after. An
-  // entry that is live in that cycle and was not the one allocated was live
-  // before with the same tag, so the registered compare stands for one made
-  // on the new_* registers.
+  // The lower and upper neighbours of the line at the intake head, with its
+  // memory type and stream ID, are compared in the cycle in which it may be
+  // allocated and registered for the cycle after. An entry that is live in
+  // that cycle and was not the one allocated was live before with the same
+  // tag, so the registered compares stand for the allocated line's.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      prev_found[e] = ent_attr[e] == alloc_attr && ent_sid[e] == alloc_sid
-                      && ent_line[e][37:6] == alloc_line[37:6] && ent_line[e][5:0] != 6'h3f
-                      && ent_line[e][5:0] + 6'd1 == alloc_line[5:0];
+      head_page[e] = ent_attr[e] == alloc_attr && ent_sid[e] == alloc_sid
+                     && ent_line[e][37:6] == alloc_line[37:6];
+      prev_found[e] = head_page[e] && ent_line[e][5:0] != 6'h3f && ent_line[e][5:0] + 6'd1 == alloc_line[5:0];
+      next_line[e] = head_page[e] && alloc_line[5:0] != 6'h3f && alloc_line[5:0] + 6'd1 == ent_line[e][5:0];
     end
   end
 
   always_ff @(posedge clk) begin
     prev_found_q <= prev_found;
+    next_line_q <= next_line;
+    new_gathers_q <= attr_gathers(alloc_attr);
   end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      same_page[e] = live[e] && !link_new_q[e] && ent_attr[e] == new_attr_q && ent_sid[e] == new_sid_q
-                     && ent_line[e][37:6] == new_line_q[37:6];
-      // The new_* registers keep the last allocation until the next one, and
+      // The link index keeps the last allocation until the next one, and
       // its entry can drain and be reused meanwhile, so link to it only in
       // the cycle after it is made.
       link_prev[e] = new_valid_q && live[e] && !link_new_q[e] && prev_found_q[e];
-      link_next[e] = same_page[e] && new_line_q[5:0] != 6'h3f && new_line_q[5:0] + 6'd1 == ent_line[e][5:0];
+      link_next[e] = live[e] && !link_new_q[e] && next_line_q[e];
     end
     next_found = link_next != '0;
     next_prefix = link_next;
@@ -292,7 +290,7 @@ module biu_drain
   // one could be taken alone a cycle before its link exists, so the select
   // waits for this one cycle, never for two running. The terms are all
   // registered, so the hold stays off the oldest-entry path.
-  assign lower_ready = attr_gathers(new_attr_q) && ((prev_found_q & ~link_new_q & ent_ready) != '0);
+  assign lower_ready = new_gathers_q && ((prev_found_q & ~link_new_q & ent_ready) != '0);
   assign upper_ready = (link_new_q & (ent_ready | ent_pair_ready)) != '0;
   assign link_hold = ctl_pair_en && new_valid_q && !link_held_q && lower_ready && upper_ready;
 
