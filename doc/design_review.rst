@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed by working concrete cases through it. Each finding
-below was shown with a failing case, and the plan was changed. The last
+below was shown with a failing case, and the plan was changed, except where
+the Fix column says no fix and why. The last
 column names the test or run that covers the finding now, and its state as of
 the run named in the project's run table.
 
@@ -59,10 +60,19 @@ First review
      - high
      - At 16 slots and a B latency of 32 cycles the slot round trip is 35
        cycles, so lines that cannot pair drain at 2.19 cycles a line.
-     - The round trip (B latency plus 3) must be at most 2 x ``SLOTS``; the
-       rate is measured on 128 lines that cannot pair.
-     - Bench run ``workload``: ``drain_cycles_per_line`` (goal) and
-       ``drain_cycles_per_line_b2slots`` (printed, no goal).
+     - No fix. A slot's round trip is its B latency plus three cycles (the
+       B response registered, the slot released, the next select registered
+       into the AW), so ``SLOTS`` slots carry at most ``SLOTS`` lines that
+       cannot pair in 2 x ``SLOTS`` + 3 cycles when B returns 2 x ``SLOTS``
+       cycles after the AW. Two cycles a line there needs the slot's next AW
+       in the cycle of its B handshake, a path from ``axi_bvalid`` through
+       the ordering matrix and the drain select to ``axi_awvalid``, and more
+       slots move the required response time with them. The requirement is
+       listed as missed.
+     - Bench run ``workload``: ``drain_cycles_per_line`` (goal, B
+       2 x ``SLOTS`` - 3 cycles after the AW, met) and
+       ``drain_cycles_per_line_b2slots`` (B 2 x ``SLOTS`` cycles after the
+       AW: 2.375, missed; ``signoff/pending``).
    * - DR-6
      - high
      - ``rst_n`` alone in mid-burst drops a W beat and the interconnect takes

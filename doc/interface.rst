@@ -238,12 +238,18 @@ Throughput
 
 With the subordinate always ready, the block accepts one store per cycle
 from a copy loop (stores to successive 16-byte chunks, filling whole lines)
-without stalling, and drains one line every two cycles. A slot is busy from
-its AW to the cycle after its B response has been registered and released;
-the slot round trip is the B latency after the AW handshake plus three
-cycles. At most ``SLOTS`` bursts (8) are outstanding. Lines that cannot pair
-drain at one line every two cycles while the round trip is at most
-2 x ``SLOTS`` cycles.
+without stalling. At most ``SLOTS`` bursts (8) are outstanding. A slot is
+busy from its AW to the cycle after its B response has been registered and
+released, so the slot round trip is the B latency after the AW handshake
+plus three cycles. Lines that cannot pair drain at one line every two cycles
+while the round trip is at most 2 x ``SLOTS`` cycles, that is with B
+responses at most 2 x ``SLOTS`` - 3 = 13 cycles after the AW handshake.
+
+The block misses the required drain rate at the required response time: a
+line every two cycles while responses return within two cycles per in-flight
+slot, 2 x ``SLOTS`` = 16 cycles. With B responses 16 cycles after the AW
+handshake, lines that cannot pair drain at 2.375 cycles a line, eight lines
+in the 19 cycles of a slot round trip.
 
 AHB-Lite subordinate
 --------------------

@@ -303,9 +303,11 @@ Slot round trip            B latency after the AW handshake plus 3 cycles
 
 With one line every two cycles, ``SLOTS`` bursts in flight keep the drain
 busy while the round trip is at most 2 x ``SLOTS`` cycles. At 8 slots that is
-a B latency of up to 13 cycles. A B latency of 2 x ``SLOTS`` after the AW
-gives a round trip of 19 cycles and 2.375 cycles a line on lines that cannot
-pair.
+a B latency of up to 13 cycles. A B latency of 2 x ``SLOTS`` after the AW,
+the response time that the requirements name, gives a round trip of 19
+cycles and 2.375 cycles a line on lines that cannot pair, which misses the
+required line every two cycles (interface specification, section
+Throughput).
 
 Floorplan
 ---------
@@ -379,8 +381,27 @@ Case "pair link to a reused entry" fails    Link to the last allocated entry tak
 (directed run)                              only in the cycle after its allocation
 =========================================== ========================================
 
-The first routed pass (run 002) used the RTL before these changes, and the
-next pass is the first on the frozen RTL. Run 002's worst paths after global
+Two repairs after the freeze each answer a failing test, and A1, built from
+the A0 sources, carries both:
+
+=========================================== ========================================
+Failing test                                Change
+=========================================== ========================================
+Directed case "pair closed by the upper     Both neighbours of the line at the
+line's barrier": a barrier that comes with  intake head compared in its allocation
+the upper line's store sent two one-line    cycle and registered; the select waits
+bursts                                      one cycle while a ready lower line's
+                                            link to a ready new upper line is
+                                            being written
+AHB unit test, fabric reset seen apart by   Payload loaded from registered terms;
+the payload gate and the other elements:    the request raised one ``hclk`` cycle
+a request carried the previous access's     later from the registered load, so a
+payload                                     register access takes one more wait
+                                            state
+=========================================== ========================================
+
+The first routed pass (run 002) used the RTL before the changes of the first
+table, and the next pass is the first on the frozen RTL. Run 002's worst paths after global
 routing ran from the ready vector through the drain select to the merge
 unit's close flags (-30.6 ps). The drain change above works on the same
 select, and the next pass will show whether that path closes.

@@ -175,8 +175,11 @@ Figure                            Measurement
                                   the B response 2 x ``SLOTS`` - 3 cycles after
                                   the AW handshake.
 ``drain_cycles_per_line_b2slots`` The same with the B response 2 x ``SLOTS``
-                                  cycles after the AW handshake. It has no
-                                  goal.
+                                  cycles after the AW handshake, the
+                                  requirement's response time. The limits
+                                  give it no goal; the requirement asks for
+                                  2.0, which the block misses (interface
+                                  specification, section Throughput).
 ``nre_first_w_cycles``            From the edge that accepts an nGnRE store to
                                   the first edge at which its first W beat is
                                   valid, the worst of four.
