@@ -97,7 +97,7 @@ reason = "hresetn is asserted asynchronously and released through the two-stage 
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_ahb.hreadyout_q*", "u_ahb.hresp_q*", "u_ahb.busy_q*", "u_ahb.grace_q*"]
+to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.busy_q", "u_ahb.grace_q*"]
 modes = ["func"]
 reason = "the AHB response flops take hresetn as a synchronous reset: the fabric releases it on an hclk edge, timed as an hclk input, and its asynchronous assertion may reach them one edge apart, which changes only the responses of a manager that is itself in reset; the bridge request takes the reset only through u_fabric_reset, at the edge after its payload has loaded from registered terms"
 
