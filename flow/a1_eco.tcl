@@ -834,13 +834,15 @@ set read_value [gate 2 oai21 [list A1 $status_address_n A2 $status_n B $read_nex
 pin_move $read_flop D $read_value
 change_done 2
 
-# Keep the V1 via of a spare output left open
-# A taken flop or last gate leaves the gate before it without a load. Routing
-# that net again would drop the output's V1 via, which changes M1 (sign-off's
-# frozen check counts it). Its wire is cut back instead to the via and the M2
-# wire through it, which meets the M2 minimum area; the rest, which led to
-# the moved pin, goes. The net is then held like any unchanged net, so the
-# router routes round the stub.
+# Keep the V1 via of an output left open
+# A taken flop or last gate leaves the gate before it without a load, and a
+# moved pin can leave its A0 driver without one: on run 025's A0 the hold
+# buffer hold14465 drove only u_lsu_in._1034_/A1, which change 1 moves.
+# Routing that net again would drop the output's V1 via, which changes M1
+# (sign-off's frozen check counts it). Its wire is cut back instead to the
+# via and the M2 wire through it, which meets the M2 minimum area; the rest,
+# which led to the moved pin, goes. The net is then held like any unchanged
+# net, so the router routes round the stub.
 proc lone_stub {net} {
   global block m1 path_iterator path path_shape
   set iterm [lindex [$net getITerms] 0]
@@ -884,23 +886,30 @@ proc lone_stub {net} {
   $encoder end
   puts "a1_eco: [$net getName] is left without a load; $key keeps its V1 via $via_name at $x $y and the M2 wire to [join $end { }]"
 }
+set lone_nets {}
 foreach name [lsort [dict keys $changed_nets]] {
-  if {![regexp {^spare_[0-9]+_(high|chain_[0-9]+)$} $name]} continue
   set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} continue
   if {[$net getITermCount] == 1 && [$net getBTermCount] == 0 && ![[lindex [$net getITerms] 0] isInputSignal]} {
-    lone_stub $net
-    dict unset changed_nets $name
+    lappend lone_nets $name
   }
 }
 
 # Record A0's V1 vias on every pin of the changed nets
-set changed_names [lsort [dict keys $changed_nets]]
-set a0_vias [pin_vias [concat $changed_names $emptied_nets]]
+# They are read before the lone nets are cut back: a lone net's A0 wire also
+# holds the via of the pin that moved off it, which its new net must keep
+# (u_lsu_in._1034_/A1 on run 025's A0).
+set a0_vias [pin_vias [concat [lsort [dict keys $changed_nets]] $emptied_nets]]
 set via_count 0
 dict for {key vias} $a0_vias {
   incr via_count [llength $vias]
 }
 puts "a1_eco: $via_count A0 V1 vias recorded on [dict size $a0_vias] pins of the changed nets"
+foreach name $lone_nets {
+  lone_stub [$block findNet $name]
+  dict unset changed_nets $name
+}
+set changed_names [lsort [dict keys $changed_nets]]
 
 # Destroy the chain nets that lost every pin
 foreach name $emptied_nets {
