@@ -55,8 +55,9 @@ Changed D pins       ``u_lsu_in.head_barrier`` (queue slot 0) and
 New term             ``bar_closes = lsu_bar_valid & (lsu_bar_kind[1] | ~lsu_bar_kind[0])``
                      replaces ``lsu_bar_valid`` on the incoming leg of both
                      D muxes
-Gates                3: INV on ``lsu_bar_kind[0]``, OAI21 giving
-                     ``~bar_closes``, INV
+Gates                6: three BUF on ``lsu_bar_kind[0]``, which give the
+                     port's new path to the flops its hold time, INV,
+                     OAI21 giving ``~bar_closes``, INV
 Rewired pins         every input pin on ``lsu_bar_valid`` (after its input
                      buffer) whose fanout ends in the two barrier flops and
                      nowhere else; the loads of the push and ready logic keep

@@ -724,8 +724,20 @@ set bar_valid [nearest_net $bar_valid_tree $anchors(1)]
 set bar_kind0 [nearest_net [port_tree {lsu_bar_kind[0]}] $anchors(1)]
 set bar_kind1 [nearest_net [port_tree {lsu_bar_kind[1]}] $anchors(1)]
 
+# lsu_bar_kind[0] reaches the barrier flops through three spare buffers
+# ahead of its inverter. Without them, on run 025's A0, the new path from the
+# port to u_lsu_in.slot_q[0][440] missed hold by 12.0 ps at FF (and the one to
+# u_lsu_in.head_barrier met it by 1.4 ps), since the port's input delay is
+# taken at an early register's clock and the flop's leaf comes late, while
+# the path to that D pin had 296 ps of setup slack at SS. A BUFx4 spare adds
+# about 8 ps at FF; three give the path about twice its miss.
+set kind0_delayed $bar_kind0
+foreach stage {1 2 3} {
+  set kind0_delayed [gate 1 buf [list A $kind0_delayed] a1_bar_kind0_delay$stage]
+}
+
 # bar_closes = lsu_bar_valid & (lsu_bar_kind[1] | ~lsu_bar_kind[0])
-set kind0_n [gate 1 inv [list A $bar_kind0] a1_bar_kind0_n]
+set kind0_n [gate 1 inv [list A $kind0_delayed] a1_bar_kind0_n]
 set closes_n [gate 1 oai21 [list A1 $bar_kind1 A2 $kind0_n B $bar_valid] a1_bar_closes_n]
 set closes [gate 1 inv [list A $closes_n] a1_bar_closes]
 foreach iterm $barrier_pins {
