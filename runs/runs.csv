@@ -27,3 +27,4 @@ run,level,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell are
 022-8533-eco,biu_8533,d246466,sign-off (ECO stage with clock leaf cut and routing rounds passed; routing clean; clock slew 53.1 ps; setup and hold at FF miss; SIGNOFF FAIL only on the stale routing row),-104.9,-10829.3,-1.3,0,0,11106.2,84276
 023-signoff,biu and biu_a1,d246466,sign-off after the ECO stage's changes (A0 SIGNOFF PASS 29 passed; A1 SIGNOFF PASS 30 passed; run 016's figures),19.7,0.0,8.3,0,0,10764.0,79008
 024-8533-eco-trial,biu_8533,a7905af+1,ECO stage (trial in a scratch clone: setup repair left out; failed on 2 router markers that the fresh check did not find; not signed off),-67.0,-6277.5,2.5,0,2,,
+026-8533-global-route,biu_8533,a3ae0d0,global route (8533 grade with the RTL repairs; stopped there),-65.2,-6068.8,29.8,0,,,
