@@ -330,17 +330,18 @@ Coverage and mutants
 --------------------
 
 Sign-off measures coverage and mutant kills over all eight runs. The figures
-below come from one run of the following command on RTL and bench with
-``SLOTS`` = 8::
+below come from one run of the following command on the RTL and bench of
+commit a3ae0d0 with ``SLOTS`` = 8, and the whole sign-off of run 025 gave the
+same::
 
     signoff run signoff/biu.toml --only design,bench,coverage,mutants -j 4
 
 =============================== ===================== ==========
 Measure                         Result                Bar
 =============================== ===================== ==========
-RTL lines                       729 of 729 (100 %)    90 %
-RTL branches                    265 of 265 (100 %)    90 %
-Mutants over all modules        28 of 30              26 of 30
+RTL lines                       743 of 743 (100 %)    90 %
+RTL branches                    269 of 269 (100 %)    90 %
+Mutants over all modules        27 of 30              26 of 30
 Mutants in control logic        20 of 20              14 of 20
 =============================== ===================== ==========
 
@@ -351,9 +352,10 @@ no input can reach the increment.
 
 Four further mutants were proved equivalent and are not counted, three over
 all modules and one in control logic. One more, which changes only the scan
-enable of a clock gate, was set aside by the sign-off's own rule. Two mutants
-survive. No legal input tells either of them from the RTL, so no test can
-catch them.
+enable of a clock gate, was set aside by the sign-off's own rule. Three
+mutants survive. No legal input tells any of them from the RTL, by the
+reasons below, so no test can catch them; no tool proved any of the three
+equivalent.
 
 =============================================== ===============================
 Mutant                                          Why it cannot be caught
@@ -364,6 +366,20 @@ and ``evt_valid`` in ``biu_line_store``         so they are low from the second
                                                 is in reset meanwhile.
 Read enable of data macro 13 stuck at 1         It adds only reads whose data
                                                 no output takes.
+Upper-neighbour compare of the intake head      The allocated entry then links
+in ``biu_drain`` taken as the same line         to an older live entry of its
+(``alloc_line[5:0] + 6'd0``)                    own line in place of the next
+                                                line. It waits for that entry's
+                                                B response (rule 1), and that
+                                                entry is free, or reallocated
+                                                with its links dropped, before
+                                                then, so the link is never
+                                                used. A next line that is
+                                                older than the new entry never
+                                                pairs with it either: it is
+                                                ready first and leaves first,
+                                                since an older entry never
+                                                waits on a younger one.
 =============================================== ===============================
 
 Running the testbench
