@@ -28,3 +28,4 @@ run,level,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,cell are
 023-signoff,biu and biu_a1,d246466,sign-off after the ECO stage's changes (A0 SIGNOFF PASS 29 passed; A1 SIGNOFF PASS 30 passed; run 016's figures),19.7,0.0,8.3,0,0,10764.0,79008
 024-8533-eco-trial,biu_8533,a7905af+1,ECO stage (trial in a scratch clone: setup repair left out; failed on 2 router markers that the fresh check did not find; not signed off),-67.0,-6277.5,2.5,0,2,,
 026-8533-global-route,biu_8533,a3ae0d0,global route (8533 grade with the RTL repairs; stopped there),-65.2,-6068.8,29.8,0,,,
+025-signoff,biu and biu_a1,449475c,sign-off after the RTL repairs (A0 SIGNOFF PASS 28 passed; A1 SIGNOFF PASS 29 passed after two A1 ECO changes; hand-off views rebuilt),21.2,0.0,6.6,0,0,10698.0,78953
