@@ -133,7 +133,8 @@ supply grid over them on any layer. The block's M9 straps east of x =
 
 The block's shapes nearest to the square's two inner edges are listed
 below, for A0 and A1 alike (run 012, the hand-off of release 1.0.1, from the
-GDS). The obstructions end exactly on the edges, so your router keeps the
+GDS; they were not measured again on run 025's GDS, whose views' check found
+the square free). The obstructions end exactly on the edges, so your router keeps the
 kit's spacing to them, and a shape that you draw by hand must keep that
 spacing from the edge too.
 
@@ -162,9 +163,8 @@ three straps east of x = 150.204 um stop at y = 108.704 um, below the
 keep-out. You must connect the chip's grid to every strap.
 
 The block may take at most 3% of the supply as static IR drop on each rail,
-counted from its M9 pins. The run record *Sign-off run 011: release 1.0*
-gives 1.49% on ``VDD`` and 1.54% on ``VSS`` for A0 at 35.16 mW (TT, on the
-workload). The rest of the drop budget belongs to the chip.
+counted from its M9 pins. The run record *Sign-off run 025* gives 1.45% on
+``VDD`` and 1.45% on ``VSS`` for A0 at 35.05 mW (TT, on the workload). The rest of the drop budget belongs to the chip.
 
 Views
 -----
@@ -254,13 +254,12 @@ Estimates
 
 The register-file macro has a typical view only, and every corner uses it.
 Figures that depend on the macro are therefore estimates: the SS and FF
-timing inside the block behind the macros, the power of 35.16 mW, of which
+timing inside the block behind the macros, the power of 35.05 mW, of which
 16.23 mW are the 18 macros at the specification's 0.9 mW each, and the IR
-drop derived from that power (all for A0 from *Sign-off run 011: release
-1.0*).
+drop derived from that power (all for A0 from *Sign-off run 025*).
 
-Both revisions are signed off on the databases of *Sign-off run 011:
-release 1.0*: A0 with setup +19.7 ps at SS and hold +8.3 ps at FF, A1 with
-setup +12.5 ps and hold +8.3 ps. A1 is a metal-only change of A0, so its
+Both revisions are signed off on the databases of *Sign-off run 025*: A0
+with setup +21.2 ps at SS and hold +6.6 ps at FF, A1 with setup +21.2 ps
+and hold +7.3 ps. A1 is a metal-only change of A0, so its
 cells stay those of A0, and ``make handoff-a1`` builds every view again
 from its own database.
